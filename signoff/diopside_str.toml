@@ -1,0 +1,2 @@
+include = "signoff/diopside_str.limits.toml"
+design = "designs/diopside_str.json"
