@@ -1,0 +1,184 @@
+Diopside-STR design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. They worked
+concrete cases through it and reported only faults that they could show.
+R1 to R8 are their findings. C1 to C3 are further faults of the plan's
+reset and alignment scheme, fixed in Diopside-STR interface. F1 to F3 were
+found while deriving the budgets of the specification and checking the
+fixes of C1 and C3. A fault is serious when it breaks function or an exit
+criterion, and minor when only a margin, a budget or a recovery step
+suffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 20 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A real response is centred on sample 0, so a 29-tap response spans
+       -14 to +14 and only inverse outputs 14 to 113 are exact. With
+       outputs 32 to 127 kept, outputs 114 to 127 of every block were
+       wrong, about 21 dB below the signal.
+     - Serious. All output blocks carried filter errors.
+     - A fixed delay of 16 samples in the ramp makes the response causal,
+       so outputs 32 to 127 are exact. The response is limited to 29 taps.
+     - ``test=impulse``
+   * - R2
+     - Slips that read 95 samples bring each block forward by 4 cycles. On
+       a grid of 128-cycle slots, after about 16 such slips a block took
+       an earlier slot and its inverse pass began before the previous
+       block's burst had set the slope.
+     - Serious. A steady symbol-rate offset made the loop filter with a
+       stale slope.
+     - Each frame starts a fixed count after its block is ready, and at
+       most one slip is taken a block, so inverse passes are 380 to 388
+       cycles apart. The engine control counts from each block's start.
+     - ``test=timing``, with the RTL assertion on the slope update
+   * - R3
+     - Bins 64 to 127 are negative frequencies, but the ramp accumulated
+       over the unsigned bin index and gave them an extra 2 pi tau. At
+       tau = 0.5 every negative-frequency bin was negated.
+     - Serious. Any fractional delay distorted the filter (0 dB error at
+       tau = 0.25).
+     - The ramp runs over the signed bin index, and the accumulator is
+       reloaded at bin 64 with -64 times the slope.
+     - ``test=impulse``
+   * - R4
+     - With 16 entries and 100 ns of skew, the rx-side full test of the
+       earliest lane saw the read pointer three rx cycles late and counted
+       the buffer full while the core side held 14 entries. Blocks were
+       dropped or overflow was flagged at every start.
+     - Serious. Alignment failed inside the required skew.
+     - No full test on the rx side and no read pointer crossing. Every
+       block is written, and overflow and underflow are found on the core
+       side.
+     - ``test=buffer``
+   * - R5
+     - The burst end was counted from the wrong slot as 331 + L, without
+       the output RAM write, read and boundary registers. Recounted, the
+       stated margin of 5 cycles was gone at L = 160.
+     - Minor. The schedule closes once L is bounded, and only the stated
+       budget was wrong.
+     - L is defined up to the write at the output macro and limited to
+       150 cycles. The burst ends by 335 + L and the slope is ready by
+       351 + L, against 508.
+     - ``test=timing``, with the RTL assertion on the slope update
+   * - R6
+     - A core reset returned the read pointer to 0 while the write side
+       kept writing, so entry 0 held a block from mid-multiblock and the
+       lanes started from different blocks. An rx reset alone was the
+       mirror case, and only a core reset of all eight lanes realigned it.
+     - Serious. A relock of one PHY lane broke the alignment of all.
+     - Each buffer takes both resets, each synchronized into the other
+       domain. Either reset clears both pointers and synchronizers, drops
+       ``lane_ready`` and restarts writing at the next multiblock start.
+       Each lane gets a separate release pulse.
+     - ``test=reset_core``, ``test=reset_rx``
+   * - R7
+     - With the rx scan multiplexers at the top beside each port, scan_clk
+       reached the rx tree of lane 4 about 300 ps before that of lane 0,
+       so an rx-to-core chain step that closed in the partition run missed
+       hold by about 100 ps in some lanes.
+     - Serious. Shift would fail in some lanes while the partition runs
+       passed.
+     - The rx test multiplexer is inside the partition and fed from its
+       ``core_clk`` port, so both domains shift from one port in all
+       lanes. Shift mode is also timed flat at both corners.
+     - Partition shift-mode sign-off, flat shift timing at SS and FF, and
+       the scan shift simulation, planned with the first full pass and not
+       yet run
+   * - R8
+     - The locked cell limit is twice each level's estimate, so a lane of
+       45,000 cells would pass the cell check.
+     - Minor, claimed serious and not accepted. An oversized lane still
+       fails the utilization and outline checks.
+     - None. The counts are estimates that synthesis settings alone move by
+       half, so the limit only stops a runaway synthesis. The size is held
+       by the cell count of each synthesis against 29,000 and 11,000, the
+       58% utilization check and the outline that joins the limits at RTL
+       freeze.
+     - Cell counts in the README and runs table at every synthesis, and
+       the utilization check in CI
+   * - C1
+     - With 90 ns of skew and one core reset, one lane became ready just
+       before a release point and another just after it. They were
+       released a multiblock apart, so their first outputs differed by 256
+       cycles, and which lanes lagged changed from one reset to the next.
+     - Serious. It breaks the exit criterion that every carrier's first
+       sample lands on one core cycle across resets.
+     - After a core reset no lane is released until every enabled lane is
+       ready, and then all are released on one edge. Until then each
+       buffer keeps its read pointer on its newest multiblock start and
+       overwrites older entries without flagging overflow. A lane reset
+       alone still rejoins by itself.
+     - ``test=align``
+   * - C2
+     - An rx reset alone cleared the receiver and buffer but left the core
+       side running. With the overlap-save control 40 samples into a block
+       of 96, the next block completed early from old and new samples,
+       under the old slope and with an old slip pending.
+     - Serious. The carrier was wrong for several blocks after a PHY
+       relock and did not restart as it does after a reset.
+     - The rx reset, synchronized into core_clk, restarts the lane's
+       overlap-save control, frame schedule, output valid and Gardner loop
+       as a core reset does. Configuration and coefficients are kept.
+     - ``test=reset_rx``
+   * - C3
+     - After a core reset of 3 ns the write pointer, which clears only on
+       an rx_clk edge, still held its old value when the core side left
+       reset and synchronized it again. The lane reported ready from that
+       old pointer.
+     - Serious. The lane could be released on stale entries, out of
+       alignment and with no error flagged.
+     - The core side of the buffer stays in reset until it has seen,
+       through a synchronizer, the rx side in reset with its pointer
+       cleared and then out of reset.
+     - ``test=reset_core``, with a core reset pulse of 3 ns
+   * - F1
+     - The lane input is timed from rx_clk at the block pin and held only
+       0.3 ns, while the rx_clk insertion may reach 350 ps from the
+       partition pin. A capture flip-flop at the full insertion misses hold
+       by about 50 ps at SS, on each of the 528 data inputs.
+     - Minor. Delay cells can close it out of about 4.5 ns of setup slack,
+       at some cost in area.
+     - The ``rx_data`` capture flip-flops are kept within 250 ps of the
+       partition pin (specification, section "Clock insertion"), and delay
+       cells close any remainder.
+     - Top sign-off hold on ``rxN_data`` at SS and FF, planned with the
+       first full pass and not yet run
+   * - F2
+     - After a core reset with lane 5 enabled but its PHY lane silent,
+       lane 5 never becomes ready, so under the fix of C1 no carrier is
+       released.
+     - Minor. Software sees the missing lane in ``ALIGN_STATUS`` and can
+       go on without it.
+     - None. Clearing the lane's bit in ``LANE_ENABLE`` lets the other
+       lanes be released together, and the lane joins alone once it is
+       enabled and ready.
+     - Not covered yet. The case belongs in ``test=align``.
+   * - F3
+     - A core reset while one lane's rx_clk is stopped (PHY not locked)
+       never completes the handshake of C3, so that lane's core side stays
+       in reset and its registers and coefficients answer SLVERR until
+       rx_clk runs.
+     - Minor. Nothing is lost, but the lane cannot be configured before
+       its link is up.
+     - None. The lane carries no data without rx_clk. Software loads it
+       once its rx_clk runs and keeps it out of ``LANE_ENABLE`` until it
+       is loaded.
+     - Not covered yet. The case belongs in ``test=reset_core``.
+
+The reviewers also checked and found sound the sample-rate arithmetic,
+engine occupancy, spectrum bank alternation and word packing, the delay
+of the bit-reversed burst, overlap RAM headroom, the Gray segment for
+depths that are not powers of two, the 1.5 ns entry bound, the release
+window at 14, 15 and 16 entries, the partition outline and die aspect,
+south-edge pin capacity, SRAM boundary timing with the derate of the
+typical view, the release and reset hops, the port budgets, and the IR,
+SLVT and layer split.
