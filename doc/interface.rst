@@ -166,12 +166,17 @@ ctl_clk is core_clk divided by two on the block. The AXI4-Lite ports are
 timed against ctl_clk. An AXI master on core_clk samples ``ctl_phase`` to
 find the core edges on which ctl_clk rises. Both the divider and the
 ``ctl_phase`` register leave core reset with ``ctl_phase`` low and
-ctl_clk rising on the second core edge after it.
+ctl_clk rising on the second core edge after it. The divider is held
+while ``core_rst_n`` is low, so ctl_clk stops high and the AXI4-Lite
+port takes no transfer until the core reset has ended. Its state and the
+global registers are kept.
 
 Partition ports
 ---------------
 
-``str_lane`` has the following ports. The RAM groups connect one for one
+``str_lane`` has the following ports. ``release`` is a keyword of
+SystemVerilog, so the RTL writes it as the escaped identifier
+``\release``. Netlists, LEF and constraints name it ``release``. The RAM groups connect one for one
 to the macro pins of the same name (``waddr_in``, ``wen_in`` and so on),
 with unused data bits tied low at the top.
 

@@ -1,2 +1,50 @@
 include = "signoff/diopside_str.limits.toml"
 design = "designs/diopside_str.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/diopside_str/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/diopside_str/shift.sdc"]
+
+# the specification gives the scan output no functional budget, so it takes the carriers' one
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "core reset, asynchronous, into its synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+modes = ["func"]
+stages = 3
+reason = "AXI reset, asynchronous, into its synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n"]
+modes = ["func"]
+reason = "lane resets go straight to the partitions, which synchronize them into rx_clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after placement and run through the partitions and the top's own flops"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]

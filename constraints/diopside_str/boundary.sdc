@@ -1,0 +1,9 @@
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the RAM macros have a typical view only, so they take twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]

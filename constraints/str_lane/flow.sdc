@@ -1,0 +1,33 @@
+set constraints [file dirname [info script]]
+# the flow's first read is of a copy in its results folder, so the pieces are found
+# beside the file that SDC_FILE names
+if {![file exists $constraints/clocks.sdc]} { set constraints [file dirname $::env(SDC_FILE)] }
+
+source $constraints/clocks.sdc
+
+# test_mode and scan_en stay free here, so placement and the tree see both modes and hold
+# repair covers the shift paths; the sign-off modes hold each one by case analysis
+create_clock -name scan_clk -period 5000 -add [get_ports core_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# only scan_clk takes the test path of the receiver clock mux, or core_clk would time
+# the whole receiver at 1 ns
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins *u_rx_clock_mux*u_mux/B1]
+
+# scan_clk shares core_clk's port and the receiver tree with rx_clk but never runs with them
+set_clock_groups -logically_exclusive -group [get_clocks {core_clk rx_clk}] -group [get_clocks scan_clk]
+
+source $constraints/boundary.sdc
+source $constraints/interfaces.sdc
+source $constraints/crossings.sdc
+
+# shift budgets that the functional ones do not cover: the scan chain, the test controls,
+# and the receiver reset, whose functional hold check is cut
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 1700 -add_delay [get_ports {rx_rst_n test_mode scan_en}]
+set_input_delay {*}$scan -min -70 -add_delay [get_ports {rx_rst_n test_mode scan_en}]
+set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
+set_input_delay {*}$scan -min -70 [get_ports scan_in*]
+set_output_delay {*}$scan -max 2600 [get_ports scan_out*]
+set_output_delay {*}$scan -min -70 [get_ports scan_out*]

@@ -1,0 +1,20 @@
+module str_descrambler (
+  input  logic        clk,
+  input  logic [63:0] scrambled,
+  output logic [63:0] descrambled
+);
+
+  // self-synchronous, so no reset: the output is right from the second block on
+  logic [63:0]  previous;
+  logic [127:0] stream;
+
+  assign stream = {scrambled, previous};
+
+  always_ff @(posedge clk) begin
+    previous <= scrambled;
+    for (int i = 0; i < 64; i++) begin
+      descrambled[i] <= stream[64 + i] ^ stream[25 + i] ^ stream[6 + i];
+    end
+  end
+
+endmodule
