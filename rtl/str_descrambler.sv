@@ -4,7 +4,7 @@ module str_descrambler (
   output logic [63:0] descrambled
 );
 
-  // self-synchronous, so no reset: the output is right from the second block on
+  // self-synchronous, so it needs no reset and is right from the second block
   logic [63:0]  previous;
   logic [127:0] stream;
 

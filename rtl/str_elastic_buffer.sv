@@ -48,6 +48,13 @@ module str_elastic_buffer #(
     return (index == LAST_INDEX) ? '0 : index + INDEX_BITS'(1);
   endfunction
 
+  function automatic logic [EB_DEPTH-1:0] one_hot(input logic [INDEX_BITS-1:0] index);
+    logic [EB_DEPTH-1:0] select;
+    select = '0;
+    select[index] = 1'b1;
+    return select;
+  endfunction
+
   function automatic logic [POINTER_BITS-1:0] gray_decode(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] code;
     code[POINTER_BITS-1] = gray[POINTER_BITS-1];
@@ -58,11 +65,11 @@ module str_elastic_buffer #(
   endfunction
 
   // reset handshake
-  //   write_enable low holds the write side in reset. The core side leaves
-  //   reset only after it has seen the write side in reset and then out of it.
-  //   Each state crosses from its own rx flop, which follows the reset on the
-  //   rx edge that clears the write pointer, so the core never sees a reset
-  //   that has not yet taken effect.
+  // write_enable low holds the write side in reset, and the core side waits
+  // until it has seen the write side in reset and then out of it. each state
+  // crosses from its own rx flop, which follows the reset on the rx edge that
+  // clears the write pointer, so the core never sees a reset before it has
+  // taken effect.
   logic write_enable;
   logic write_arst_n;
   logic write_reset_n;
@@ -74,6 +81,7 @@ module str_elastic_buffer #(
   logic run;
   logic restart;
 
+  // either reset clears the write side at once
   assign write_arst_n = rx_rst_n & write_enable;
 
   str_reset_sync u_write_reset_sync (
@@ -244,8 +252,11 @@ module str_elastic_buffer #(
                        : INDEX_BITS'(write_count_q);
 
   // read side
+  // the read position is kept one-hot so that each select bit drives one entry
+  // rather than every input of the entry multiplexer
   logic [POINTER_BITS-1:0] read_code;
-  logic [INDEX_BITS-1:0]   read_index;
+  logic [EB_DEPTH-1:0]     read_select;
+  logic [64:0]             entry_selected;
   logic                    empty;
   logic                    ready;
   logic                    examine;
@@ -275,7 +286,7 @@ module str_elastic_buffer #(
   always_ff @(posedge core_clk) begin
     if (lane_reset) begin
       read_code <= FIRST_CODE;
-      read_index <= '0;
+      read_select <= EB_DEPTH'(1);
       ready <= 1'b0;
       examine <= 1'b0;
       running <= 1'b0;
@@ -297,16 +308,16 @@ module str_elastic_buffer #(
       end
       if (advance) begin
         read_code <= next_code(read_code);
-        read_index <= next_index(read_index);
+        read_select <= {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
       end
       if (ready && !running) begin
         if (release_pulse) begin
           running <= 1'b1;
         end else if (overrun) begin
-          // the held multiblock start has been overwritten: wait for the next
+          // the held multiblock start was overwritten, so wait for the next one
           ready <= 1'b0;
           read_code <= write_code_q;
-          read_index <= write_index_q;
+          read_select <= one_hot(write_index_q);
         end
       end
       if (examine && entry_q[64]) begin
@@ -325,8 +336,15 @@ module str_elastic_buffer #(
     .gated_clk   (entry_clk)
   );
 
+  always_comb begin
+    entry_selected = '0;
+    for (int e = 0; e < EB_DEPTH; e++) begin
+      entry_selected = entry_selected | (entries[e] & {65{read_select[e]}});
+    end
+  end
+
   always_ff @(posedge entry_clk) begin
-    entry_q <= entries[read_index];
+    entry_q <= entry_selected;
   end
 
   assign entry_samples = entry_q[63:0];

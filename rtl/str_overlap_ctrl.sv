@@ -34,7 +34,7 @@ module str_overlap_ctrl (
     end
   end
 
-  // samples counted: the first of a word on its write edge, the second four cycles later
+  // the first sample of a word counts on its write edge, the second four cycles later
   logic [3:0] second_delay;
   logic       count_tick;
 
@@ -49,9 +49,9 @@ module str_overlap_ctrl (
   end
 
   // block readiness
-  //   remaining is the number of samples the counting block still needs. A
-  //   slip moves both its end and its start by one sample, and may take
-  //   remaining to -1, in which case the next block is owed one sample.
+  // remaining counts the samples that the block being counted still needs. a
+  // slip moves its start and its end by one sample and can take remaining to
+  // -1, which the next block then carries.
   logic signed [8:0] remaining;
   logic signed [8:0] adjust;
   logic signed [8:0] remaining_now;

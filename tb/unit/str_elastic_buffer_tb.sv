@@ -125,6 +125,7 @@ module str_elastic_buffer_tb;
   );
 
   int errors = 0;
+  int checks = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -360,8 +361,10 @@ module str_elastic_buffer_tb;
     $display("ok   lock lost restart");
 
     $display("gray steps %0d, entries %0d, restarts %0d", gray_steps, entries_read, restarts);
+    checks = entries_read + gray_steps;
     if (errors == 0) $display("PASS str_elastic_buffer_tb depth %0d phase %0.3f", EB_DEPTH, rx_phase);
     else $display("FAIL str_elastic_buffer_tb depth %0d phase %0.3f: %0d errors", EB_DEPTH, rx_phase, errors);
+    $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
 

@@ -79,7 +79,10 @@ module str_lane_regs_tb;
 
   int errors = 0;
 
+  int checks = 0;
+
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
+    checks++;
     if (got !== want) begin
       errors++;
       $display("%t FAIL %s: %h, expected %h", $realtime, what, got, want);
@@ -280,6 +283,7 @@ module str_lane_regs_tb;
 
     if (errors == 0) $display("PASS str_lane_regs_tb");
     else $display("FAIL str_lane_regs_tb: %0d errors", errors);
+    $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
 

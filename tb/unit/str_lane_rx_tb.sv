@@ -310,6 +310,7 @@ module str_lane_rx_tb;
     $display("compared %0d cycles, %0d sample blocks", compared, samples_checked);
     if (errors == 0) $display("PASS str_lane_rx_tb");
     else $display("FAIL str_lane_rx_tb: %0d errors", errors);
+    $display("%0d passed, %0d failed", compared + samples_checked - errors, errors);
     $finish;
   end
 

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// 64b/66b lane source: samples numbered from 0, scrambled by x^58 + x^39 + 1,
-// one sync bit per block carrying the sync word of each multiblock
 module str_lane_source (
   input  logic        clk,
   output logic [65:0] data

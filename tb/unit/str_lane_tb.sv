@@ -181,6 +181,7 @@ module str_lane_tb;
   int      first_sample = 0;
   int      blocks_checked = 0;
   bit      restart_expected = 1'b1;
+  int      samples_checked = 0;
 
   wire        fwd_valid = u_lane.fwd_valid;
   wire        fwd_first = u_lane.fwd_first;
@@ -211,6 +212,7 @@ module str_lane_tb;
         fail($sformatf("block %0d position %0d: %h %h", block, position, fwd_i, fwd_q));
       end
       position++;
+      samples_checked++;
     end
   end
 
@@ -335,6 +337,7 @@ module str_lane_tb;
 
     if (errors == 0) $display("PASS str_lane_tb phase %0.3f latency %0d", rx_phase, latency);
     else $display("FAIL str_lane_tb phase %0.3f: %0d errors", rx_phase, errors);
+    $display("%0d passed, %0d failed", samples_checked - errors, errors);
     $finish;
   end
 

@@ -84,6 +84,7 @@ module str_overlap_ctrl_tb;
 
   // reference: samples counted from the macro write edges, blocks ready on counts
   int errors = 0;
+  int samples_checked = 0;
   int cycle = 0;
   int counted = 0;
   int second_at [$];
@@ -176,6 +177,7 @@ module str_overlap_ctrl_tb;
           fail($sformatf("block %0d position %0d: %h %h", reading_block, read_position, fwd_i, fwd_q));
         end
         read_position++;
+        samples_checked++;
       end
     end else if (reading_block >= 0 && read_position != 0 && read_position != 128) begin
       fail($sformatf("gap in block %0d at %0d", reading_block, read_position));
@@ -244,6 +246,7 @@ module str_overlap_ctrl_tb;
 
     if (errors == 0) $display("PASS str_overlap_ctrl_tb");
     else $display("FAIL str_overlap_ctrl_tb: %0d errors", errors);
+    $display("%0d passed, %0d failed", samples_checked - errors, errors);
     $finish;
   end
 
