@@ -177,8 +177,10 @@ Partition ports
 ``str_lane`` has the following ports. ``release`` is a keyword of
 SystemVerilog, so the RTL writes it as the escaped identifier
 ``\release``. Netlists, LEF and constraints name it ``release``. The RAM groups connect one for one
-to the macro pins of the same name (``waddr_in``, ``wen_in`` and so on),
-with unused data bits tied low at the top.
+to the macro pins of the same name (``waddr_in``, ``wen_in`` and so on).
+A group that is narrower than its macro uses the low data bits. The top
+ties the unused write-data bits low and leaves the unused read-data bits
+open.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,7 @@ with unused data bits tied low at the top.
      - write data
    * - ``cfg_rdata``
      - out
-     - 32
+     - 18
      - core_clk
      - read data, valid from the second core edge after the strobe until the next strobe
    * - ``cfg_busy``
@@ -315,9 +317,9 @@ with unused data bits tied low at the top.
      - output RAM enables
    * - ``out_wdata``, ``out_rdata``
      - out, in
-     - 64 each
+     - 48 each
      - core_clk
-     - output RAM data
+     - output RAM data, bits 47:0 of the macro
    * - ``car_valid``, ``car_sym``, ``car_i``, ``car_q``
      - out
      - 1, 1, 16, 16

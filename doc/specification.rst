@@ -227,8 +227,11 @@ estimates and carry a 10% derate.
    * - ``out``
      - 128x64
      - inverse output, two banks, two complex samples a word
-     - 64
+     - 48
      - R0
+
+The output RAM keeps 12 bits of I and of Q for each sample, and the
+carrier output register sign-extends them to 16 bits.
 
 Lane receiver
 -------------
@@ -372,8 +375,9 @@ Output
    Of the 128 inverse outputs of block b, indices 32 to 127 are kept and
    leave in natural order as output samples 96b to 96b + 95 of the lane,
    whatever slips were taken. The carrier output is the 12-bit value
-   shifted left by four (``car_i = {y_i, 4'b0000}``). ``car_sym`` is high
-   on even output sample numbers.
+   sign-extended to 16 bits, so every output bit is driven by the result
+   and a unity response returns the input divided by 16. ``car_sym`` is
+   high on even output sample numbers.
 
 Gardner loop
    The detector uses the kept outputs y (12-bit, I and Q). For each even
@@ -831,22 +835,22 @@ second track (0.096 um).
      - 795
      - 92
    * - partition south
-     - lane input 68, ``ovl`` 144, ``dly`` 62, ``spc`` 112, ``out`` 144,
+     - lane input 68, ``ovl`` 144, ``dly`` 62, ``spc`` 112, ``out`` 112,
        carrier output 34
-     - 564
+     - 532
      - 89.4
-     - 54
+     - 51
    * - partition west
      - ``core_clk``, ``core_rst``, ``release``, ``lane_ready``,
-       configuration bus 75, ``irq_lane``, ``test_mode``, ``scan_en``,
+       configuration bus 61, ``irq_lane``, ``test_mode``, ``scan_en``,
        scan 16
-     - 98
+     - 84
      - 89.4
-     - 9.4
+     - 8.1
 
 A lane's 102 block pins take 9.8 um of its 99.4 um pitch. On the
 partition the ``ovl`` and ``dly`` groups (206 pins, 19.8 um) and the
-``spc`` and ``out`` groups (256 pins, 24.6 um) each lie above their
+``spc`` and ``out`` groups (224 pins, 21.5 um) each lie above their
 26.7 um macro pair.
 
 The block pins run from west to east as lane input 0, carrier output 0,

@@ -153,8 +153,8 @@ class LaneResult:
     slips: list
 
     def carrier_words(self):
-        """{car_i, car_q} for every output sample, car = y << 4 as 16 bits."""
-        y = (self.outputs.astype(np.int64) << 4) & 0xFFFF
+        """{car_i, car_q} for every output sample, car = y sign-extended to 16 bits."""
+        y = self.outputs.astype(np.int64) & 0xFFFF
         return [(int(i) << 16) | int(q) for i, q in y]
 
     @property

@@ -133,7 +133,7 @@ module diopside_str (
   logic             cfg_write_q;
   logic [7:0]       cfg_addr_q;
   logic [31:0]      cfg_wdata_q;
-  logic [31:0]      result_rdata;
+  logic [17:0]      result_rdata;
   logic             result_busy;
   logic [7:0]       status_ready;
   logic [7:0]       status_released;
@@ -143,7 +143,7 @@ module diopside_str (
   logic [7:0]       staged_ready;
   logic [7:0]       staged_irq;
   logic [7:0]       staged_cfg_busy;
-  logic [7:0][31:0] staged_cfg_rdata;
+  logic [7:0][17:0] staged_cfg_rdata;
 
   logic [7:0]       lane_core_rst;
   logic [7:0]       lane_release;
@@ -151,7 +151,7 @@ module diopside_str (
   logic [7:0]       lane_cfg_write;
   logic [7:0][7:0]  lane_cfg_addr;
   logic [7:0][31:0] lane_cfg_wdata;
-  logic [7:0][31:0] lane_cfg_rdata;
+  logic [7:0][17:0] lane_cfg_rdata;
   logic [7:0]       lane_cfg_busy;
   logic [7:0]       lane_ready;
   logic [7:0]       lane_irq;
@@ -176,10 +176,10 @@ module diopside_str (
   logic [7:0][47:0] spc_rdata;
   logic [7:0][6:0]  out_waddr;
   logic [7:0]       out_wen;
-  logic [7:0][63:0] out_wdata;
+  logic [7:0][47:0] out_wdata;
   logic [7:0][6:0]  out_raddr;
   logic [7:0]       out_ren;
-  logic [7:0][63:0] out_rdata;
+  logic [7:0][47:0] out_rdata;
 
   logic [6:0][7:0]  scan_link;
 
@@ -432,7 +432,9 @@ module diopside_str (
     .rdata (spc_rdata[0])
   );
 
-  str_ram_128x64 u_out0 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out0 (
     .clk   (core_clk_root),
     .waddr (out_waddr[0]),
     .wen   (out_wen[0]),
@@ -550,7 +552,9 @@ module diopside_str (
     .rdata (spc_rdata[1])
   );
 
-  str_ram_128x64 u_out1 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out1 (
     .clk   (core_clk_root),
     .waddr (out_waddr[1]),
     .wen   (out_wen[1]),
@@ -668,7 +672,9 @@ module diopside_str (
     .rdata (spc_rdata[2])
   );
 
-  str_ram_128x64 u_out2 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out2 (
     .clk   (core_clk_root),
     .waddr (out_waddr[2]),
     .wen   (out_wen[2]),
@@ -786,7 +792,9 @@ module diopside_str (
     .rdata (spc_rdata[3])
   );
 
-  str_ram_128x64 u_out3 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out3 (
     .clk   (core_clk_root),
     .waddr (out_waddr[3]),
     .wen   (out_wen[3]),
@@ -904,7 +912,9 @@ module diopside_str (
     .rdata (spc_rdata[4])
   );
 
-  str_ram_128x64 u_out4 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out4 (
     .clk   (core_clk_root),
     .waddr (out_waddr[4]),
     .wen   (out_wen[4]),
@@ -1022,7 +1032,9 @@ module diopside_str (
     .rdata (spc_rdata[5])
   );
 
-  str_ram_128x64 u_out5 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out5 (
     .clk   (core_clk_root),
     .waddr (out_waddr[5]),
     .wen   (out_wen[5]),
@@ -1140,7 +1152,9 @@ module diopside_str (
     .rdata (spc_rdata[6])
   );
 
-  str_ram_128x64 u_out6 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out6 (
     .clk   (core_clk_root),
     .waddr (out_waddr[6]),
     .wen   (out_wen[6]),
@@ -1258,7 +1272,9 @@ module diopside_str (
     .rdata (spc_rdata[7])
   );
 
-  str_ram_128x64 u_out7 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_out7 (
     .clk   (core_clk_root),
     .waddr (out_waddr[7]),
     .wen   (out_wen[7]),

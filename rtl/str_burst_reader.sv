@@ -5,7 +5,7 @@ module str_burst_reader (
   input  logic        bank,
   output logic [6:0]  out_raddr,
   output logic        out_ren,
-  input  logic [63:0] out_rdata,
+  input  logic [47:0] out_rdata,
   output logic        car_valid,
   output logic        car_sym,
   output logic [15:0] car_i,
@@ -78,7 +78,7 @@ module str_burst_reader (
   logic [6:0]  pending_sample;
   logic        word_valid;
   logic [6:0]  word_sample;
-  logic [63:0] word;
+  logic [47:0] word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,8 +110,8 @@ module str_burst_reader (
       car_first <= word_valid && word_sample == 7'd32;
       car_last <= word_valid && word_sample == 7'd127;
       if (word_valid) begin
-        car_i <= word_sample[6] ? word[47:32] : word[15:0];
-        car_q <= word_sample[6] ? word[63:48] : word[31:16];
+        car_i <= 16'(signed'(word_sample[6] ? word[35:24] : word[11:0]));
+        car_q <= 16'(signed'(word_sample[6] ? word[47:36] : word[23:12]));
       end
     end
   end

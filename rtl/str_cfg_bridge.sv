@@ -14,13 +14,13 @@ module str_cfg_bridge (
   output logic [7:0]       lane_cfg_addr,
   output logic [31:0]      lane_cfg_wdata,
 
-  input  logic [7:0][31:0] lane_cfg_rdata,
+  input  logic [7:0][17:0] lane_cfg_rdata,
   input  logic [7:0]       lane_cfg_busy,
   input  logic [7:0]       lane_ready,
   input  logic [7:0]       lane_irq,
   input  logic [7:0]       released,
   input  logic             sysref_seen,
-  output logic [31:0]      result_rdata,
+  output logic [17:0]      result_rdata,
   output logic             result_busy,
   output logic [7:0]       status_ready,
   output logic [7:0]       status_released,
@@ -31,7 +31,7 @@ module str_cfg_bridge (
   logic        issue;
   logic        request_clk;
   logic [7:0]  lane_select;
-  logic [31:0] selected_rdata;
+  logic [17:0] selected_rdata;
   logic        selected_busy;
   logic        status_clk;
 

@@ -33,10 +33,10 @@ module str_datapath (
   input  logic [47:0] spc_rdata,
   output logic [6:0]  out_waddr,
   output logic        out_wen,
-  output logic [63:0] out_wdata,
+  output logic [47:0] out_wdata,
   output logic [6:0]  out_raddr,
   output logic        out_ren,
-  input  logic [63:0] out_rdata,
+  input  logic [47:0] out_rdata,
   output logic        car_valid,
   output logic        car_sym,
   output logic [15:0] car_i,
@@ -206,7 +206,7 @@ module str_datapath (
     spc_waddr <= {frame_parity, word_address};
     out_waddr <= {inverse_bank, word_address};
     spc_wdata <= {odd_im, odd_re, even_im, even_re};
-    out_wdata <= {odd_re, 4'd0, odd_im, 4'd0, even_re, 4'd0, even_im, 4'd0};
+    out_wdata <= {odd_re, odd_im, even_re, even_im};
   end
 
   // output burst
@@ -239,8 +239,8 @@ module str_datapath (
     .sample_first      (car_first),
     .sample_last       (car_last),
     .sample_even       (car_sym),
-    .sample_i          (car_i[15:4]),
-    .sample_q          (car_q[15:4]),
+    .sample_i          (car_i[11:0]),
+    .sample_q          (car_q[11:0]),
     .loop_enable       (loop_enable),
     .kp_shift          (kp_shift),
     .ki_shift          (ki_shift),

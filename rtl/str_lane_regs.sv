@@ -7,7 +7,7 @@ module str_lane_regs (
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
-  output logic [31:0] cfg_rdata,
+  output logic [17:0] cfg_rdata,
   output logic        cfg_busy,
   output logic        irq_lane,
   input  logic        sh_lock,
@@ -162,15 +162,15 @@ module str_lane_regs (
   // read, then one stage more so that coefficient and register reads line up
   logic        read_pending;
   logic        read_coef;
-  logic [31:0] read_data;
-  logic [31:0] register_data;
+  logic [17:0] read_data;
+  logic [17:0] register_data;
   logic        rdata_clk;
 
   always_comb begin
     register_data = '0;
     case (address_q)
       LANE_CTRL:       register_data[0] = loop_enable;
-      LOOP_GAIN:       register_data = {19'd0, ki_shift, 3'd0, kp_shift};
+      LOOP_GAIN:       register_data[12:0] = {ki_shift, 3'd0, kp_shift};
       TAU_INIT:        register_data[17:0] = tau_init;
       LANE_STATUS:     register_data[3:0] = {running, lane_ready, mb_lock, sh_lock};
       LANE_EVENTS:     register_data[5:0] = events;
@@ -204,7 +204,7 @@ module str_lane_regs (
     if (rst) begin
       cfg_rdata <= '0;
     end else if (read_coef) begin
-      cfg_rdata <= {16'd0, coef_rdata};
+      cfg_rdata <= {2'd0, coef_rdata};
     end else begin
       cfg_rdata <= read_data;
     end

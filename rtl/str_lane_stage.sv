@@ -17,11 +17,11 @@ module str_lane_stage (
   input  logic        lane_ready_in,
   input  logic        irq_lane_in,
   input  logic        cfg_busy_in,
-  input  logic [31:0] cfg_rdata_in,
+  input  logic [17:0] cfg_rdata_in,
   output logic        lane_ready_out,
   output logic        irq_lane_out,
   output logic        cfg_busy_out,
-  output logic [31:0] cfg_rdata_out
+  output logic [17:0] cfg_rdata_out
 );
 
   // two stages each way: one halfway along the south band and one beneath the lane's
@@ -30,8 +30,8 @@ module str_lane_stage (
   // they carry are already held low by it.
   logic [43:0] toward_lane_first;
   logic [43:0] toward_lane_second;
-  logic [34:0] from_lane_first;
-  logic [34:0] from_lane_second;
+  logic [20:0] from_lane_first;
+  logic [20:0] from_lane_second;
 
   // kept, because the stages of different lanes share their inputs and synthesis would
   // otherwise merge them into one set that cannot be placed near every lane

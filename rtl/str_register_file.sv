@@ -21,7 +21,7 @@ module str_register_file (
   output logic        cfg_write,
   output logic [7:0]  cfg_addr,
   output logic [31:0] cfg_wdata,
-  input  logic [31:0] result_rdata,
+  input  logic [17:0] result_rdata,
   input  logic        result_busy,
 
   input  logic [7:0]  status_ready,
@@ -127,7 +127,7 @@ module str_register_file (
     end else if (access_error) begin
       access_rdata = '0;
     end else begin
-      access_rdata = result_rdata;
+      access_rdata = {14'd0, result_rdata};
     end
   end
 

@@ -42,7 +42,7 @@ module str_axi_slave_tb;
   wire         cfg_write;
   wire  [7:0]  cfg_addr;
   wire  [31:0] cfg_wdata;
-  wire  [31:0] result_rdata;
+  wire  [17:0] result_rdata;
   wire         result_busy;
   wire  [7:0]  status_ready;
   wire  [7:0]  status_released;
@@ -52,7 +52,7 @@ module str_axi_slave_tb;
   wire              cfg_write_q;
   wire  [7:0]       cfg_addr_q;
   wire  [31:0]      cfg_wdata_q;
-  wire  [7:0][31:0] staged_cfg_rdata;
+  wire  [7:0][17:0] staged_cfg_rdata;
   wire  [7:0]       staged_cfg_busy;
   wire  [7:0]       staged_ready;
   wire  [7:0]       staged_irq;
@@ -64,7 +64,7 @@ module str_axi_slave_tb;
   wire  [7:0]       lane_cfg_write;
   wire  [7:0][7:0]  lane_cfg_addr;
   wire  [7:0][31:0] lane_cfg_wdata;
-  logic [7:0][31:0] lane_cfg_rdata;
+  logic [7:0][17:0] lane_cfg_rdata;
   logic [7:0]       lane_cfg_busy;
   logic [7:0]       lane_busy = '0;
   logic [7:0]       lane_ready = 8'h3c;
@@ -215,7 +215,7 @@ module str_axi_slave_tb;
         if (write_q) begin
           lane_registers[n][addr_q] <= wdata_q;
         end else begin
-          lane_cfg_rdata[n] <= lane_registers[n][addr_q];
+          lane_cfg_rdata[n] <= lane_registers[n][addr_q][17:0];
         end
       end
     end
@@ -440,23 +440,23 @@ module str_axi_slave_tb;
 
     // lane windows
     for (int n = 0; n < 8; n++) begin
-      expect_write(16'h1000 + 16'(n) * 16'h1000, 32'h0100_0000 + n, 2'b00, "LANE_CTRL");
+      expect_write(16'h1000 + 16'(n) * 16'h1000, 32'h0102_0000 + n, 2'b00, "LANE_CTRL");
       expect_write(16'h1000 + 16'(n) * 16'h1000 + 16'h00fc, 32'h0200_0000 + n, 2'b00, "top of lane registers");
-      expect_write(16'h1000 + 16'(n) * 16'h1000 + 16'h0200 + 16'(4 * n), 32'h0300_0000 + n, 2'b00, "coefficient");
+      expect_write(16'h1000 + 16'(n) * 16'h1000 + 16'h0200 + 16'(4 * n), 32'h0303_0000 + n, 2'b00, "coefficient");
       expect_write(16'h1000 + 16'(n) * 16'h1000 + 16'h03fc, 32'h0400_0000 + n, 2'b00, "coefficient 127");
     end
     for (int n = 0; n < 8; n++) begin
-      check(lane_registers[n][8'h00] === 32'h0100_0000 + n, "lane word 0x00");
+      check(lane_registers[n][8'h00] === 32'h0102_0000 + n, "lane word 0x00");
       check(lane_registers[n][8'h3f] === 32'h0200_0000 + n, "lane word 0x3f");
-      check(lane_registers[n][8'h80 + n] === 32'h0300_0000 + n, "lane coefficient word");
+      check(lane_registers[n][8'h80 + n] === 32'h0303_0000 + n, "lane coefficient word");
       check(lane_registers[n][8'hff] === 32'h0400_0000 + n, "lane word 0xff");
-      expect_read(16'h1000 + 16'(n) * 16'h1000, 32'h0100_0000 + n, 2'b00, "LANE_CTRL read");
-      expect_read(16'h1000 + 16'(n) * 16'h1000 + 16'h0200 + 16'(4 * n), 32'h0300_0000 + n, 2'b00, "coefficient read");
+      expect_read(16'h1000 + 16'(n) * 16'h1000, 32'h0002_0000 + n, 2'b00, "LANE_CTRL read");
+      expect_read(16'h1000 + 16'(n) * 16'h1000 + 16'h0200 + 16'(4 * n), 32'h0003_0000 + n, 2'b00, "coefficient read");
     end
 
     // write before read
     collide(16'h0008, 32'h0000_0077, "global collision");
-    collide(16'h3010, 32'h0bad_cafe, "lane collision");
+    collide(16'h3010, 32'h0003_cafe, "lane collision");
     collide(16'h8204, 32'h0000_1234, "coefficient collision");
 
     // a write with only its address offered does not hold back a read
@@ -508,12 +508,12 @@ module str_axi_slave_tb;
     wait_core(4);
     expect_write(16'h5004, 32'h5555_0000, 2'b10, "write to a busy lane");
     check(lane_registers[4][8'h01] === 32'h0, "busy lane was written");
-    lane_registers[4][8'h01] = 32'h4444_0001;
+    lane_registers[4][8'h01] = 32'h0003_4441;
     expect_read(16'h5004, 32'h0, 2'b10, "read of a busy lane");
-    expect_read(16'h4000, 32'h0100_0003, 2'b00, "neighbour of a busy lane");
+    expect_read(16'h4000, 32'h0002_0003, 2'b00, "neighbour of a busy lane");
     lane_busy[4] = 1'b0;
     wait_core(4);
-    expect_read(16'h5004, 32'h4444_0001, 2'b00, "lane after its busy time");
+    expect_read(16'h5004, 32'h0003_4441, 2'b00, "lane after its busy time");
 
     // lane leaving reset during an access: OKAY only when the lane took the write
     for (int offset = 0; offset < 32; offset++) begin

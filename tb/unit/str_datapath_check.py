@@ -177,7 +177,7 @@ def check(case, path, expected, reads, output):
 
     outputs = lines("C")
     got = [tuple(row[1:]) for row in outputs]
-    want = [(int(v[0]) * 16, int(v[1]) * 16, int(n % 2 == 0)) for block in expected for n, v in enumerate(block["kept"])]
+    want = [(int(v[0]), int(v[1]), int(n % 2 == 0)) for block in expected for n, v in enumerate(block["kept"])]
     if got != want:
         first_bad = next((n for n, (g, w) in enumerate(zip(got, want)) if g != w), min(len(got), len(want)))
         problems.append("carrier: %d samples for %d, first difference at sample %d" % (len(got), len(want), first_bad))

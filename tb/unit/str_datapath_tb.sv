@@ -39,10 +39,10 @@ module str_datapath_tb;
   logic [47:0] spc_rdata;
   logic [6:0]  out_waddr;
   logic        out_wen;
-  logic [63:0] out_wdata;
+  logic [47:0] out_wdata;
   logic [6:0]  out_raddr;
   logic        out_ren;
-  logic [63:0] out_rdata;
+  logic [47:0] out_rdata;
   logic        car_valid;
   logic        car_sym;
   logic [15:0] car_i;
@@ -53,6 +53,7 @@ module str_datapath_tb;
   // macros as the top connects them, unused data bits tied low
   logic [63:0] dly_word;
   logic [63:0] spc_word;
+  logic [63:0] out_word;
 
   fakeregfile_64x64 u_dly (
     .wclk      (clk),
@@ -83,15 +84,16 @@ module str_datapath_tb;
     .rclk      (clk),
     .waddr_in  (out_waddr),
     .wen_in    (out_wen),
-    .wdata_in  (out_wdata),
+    .wdata_in  ({16'd0, out_wdata}),
     .wmask_in  ({64{1'b1}}),
     .raddr_in  (out_raddr),
     .ren_in    (out_ren),
-    .rdata_out (out_rdata)
+    .rdata_out (out_word)
   );
 
   assign dly_rdata = dly_word[23:0];
   assign spc_rdata = spc_word[47:0];
+  assign out_rdata = out_word[47:0];
 
   // stimulus, one line a cycle, applied on the falling edge
   string path;

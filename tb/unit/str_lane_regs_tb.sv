@@ -9,7 +9,7 @@ module str_lane_regs_tb;
   logic        cfg_write = 1'b0;
   logic [7:0]  cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
-  logic [31:0] cfg_rdata;
+  logic [17:0] cfg_rdata;
   logic        cfg_busy;
   logic        irq_lane;
   logic        sh_lock = 1'b0;

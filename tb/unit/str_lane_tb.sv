@@ -29,7 +29,7 @@ module str_lane_tb;
   logic        cfg_write = 1'b0;
   logic [7:0]  cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
-  logic [31:0] cfg_rdata;
+  logic [17:0] cfg_rdata;
   logic        cfg_busy;
   logic        irq_lane;
   logic [6:0]  ovl_waddr;
@@ -50,7 +50,7 @@ module str_lane_tb;
   logic        spc_ren;
   logic [6:0]  out_waddr;
   logic        out_wen;
-  logic [63:0] out_wdata;
+  logic [47:0] out_wdata;
   logic [6:0]  out_raddr;
   logic        out_ren;
   logic        car_valid;
@@ -106,7 +106,7 @@ module str_lane_tb;
     .out_wdata  (out_wdata),
     .out_raddr  (out_raddr),
     .out_ren    (out_ren),
-    .out_rdata  (out_rdata),
+    .out_rdata  (out_rdata[47:0]),
     .car_valid  (car_valid),
     .car_sym    (car_sym),
     .car_i      (car_i),
@@ -158,7 +158,7 @@ module str_lane_tb;
     .rclk      (core_clk),
     .waddr_in  (out_waddr),
     .wen_in    (out_wen),
-    .wdata_in  (out_wdata),
+    .wdata_in  ({16'd0, out_wdata}),
     .wmask_in  ({64{1'b1}}),
     .raddr_in  (out_raddr),
     .ren_in    (out_ren),
