@@ -48,3 +48,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "str_lane"
+lef = "build/str_lane/abstract/str_lane.lef"
+lib = { slow = "build/str_lane/abstract/str_lane_slow.lib", fast = "build/str_lane/abstract/str_lane_fast.lib" }

@@ -51,7 +51,7 @@ module str_axi_slave_tb;
   wire  [7:0]       cfg_valid;
   wire              cfg_write_q;
   wire  [7:0]       cfg_addr_q;
-  wire  [31:0]      cfg_wdata_q;
+  wire  [17:0]      cfg_wdata_q;
   wire  [7:0][17:0] staged_cfg_rdata;
   wire  [7:0]       staged_cfg_busy;
   wire  [7:0]       staged_ready;
@@ -63,13 +63,13 @@ module str_axi_slave_tb;
   wire  [7:0]       lane_cfg_valid;
   wire  [7:0]       lane_cfg_write;
   wire  [7:0][7:0]  lane_cfg_addr;
-  wire  [7:0][31:0] lane_cfg_wdata;
+  wire  [7:0][17:0] lane_cfg_wdata;
   logic [7:0][17:0] lane_cfg_rdata;
   logic [7:0]       lane_cfg_busy;
   logic [7:0]       lane_busy = '0;
   logic [7:0]       lane_ready = 8'h3c;
   logic [7:0]       lane_irq = '0;
-  logic [31:0]      lane_registers [8][256];
+  logic [17:0]      lane_registers [8][256];
 
   str_clock_divider u_clock_divider (
     .clk         (core_clk),
@@ -178,7 +178,7 @@ module str_axi_slave_tb;
     logic        request_q;
     logic        write_q;
     logic [7:0]  addr_q;
-    logic [31:0] wdata_q;
+    logic [17:0] wdata_q;
 
     str_lane_stage u_stage (
       .clk            (core_clk),
@@ -215,7 +215,7 @@ module str_axi_slave_tb;
         if (write_q) begin
           lane_registers[n][addr_q] <= wdata_q;
         end else begin
-          lane_cfg_rdata[n] <= lane_registers[n][addr_q][17:0];
+          lane_cfg_rdata[n] <= lane_registers[n][addr_q];
         end
       end
     end
@@ -436,7 +436,7 @@ module str_axi_slave_tb;
     expect_write(16'h1104, 32'hdead_0001, 2'b00, "write in lane gap");
     expect_write(16'h9004, 32'hdead_0002, 2'b00, "write past lane 7");
     expect_write(16'h0004, 32'hdead_00ff, 2'b00, "LANE_ENABLE back");
-    check(lane_registers[0][8'h41] === 32'h0 && lane_registers[0][8'h01] === 32'h0, "write outside the map reached a lane");
+    check(lane_registers[0][8'h41] === 18'h0 && lane_registers[0][8'h01] === 18'h0, "write outside the map reached a lane");
 
     // lane windows
     for (int n = 0; n < 8; n++) begin
@@ -446,10 +446,10 @@ module str_axi_slave_tb;
       expect_write(16'h1000 + 16'(n) * 16'h1000 + 16'h03fc, 32'h0400_0000 + n, 2'b00, "coefficient 127");
     end
     for (int n = 0; n < 8; n++) begin
-      check(lane_registers[n][8'h00] === 32'h0102_0000 + n, "lane word 0x00");
-      check(lane_registers[n][8'h3f] === 32'h0200_0000 + n, "lane word 0x3f");
-      check(lane_registers[n][8'h80 + n] === 32'h0303_0000 + n, "lane coefficient word");
-      check(lane_registers[n][8'hff] === 32'h0400_0000 + n, "lane word 0xff");
+      check(lane_registers[n][8'h00] === 18'(32'h0102_0000 + n), "lane word 0x00");
+      check(lane_registers[n][8'h3f] === 18'(32'h0200_0000 + n), "lane word 0x3f");
+      check(lane_registers[n][8'h80 + n] === 18'(32'h0303_0000 + n), "lane coefficient word");
+      check(lane_registers[n][8'hff] === 18'(32'h0400_0000 + n), "lane word 0xff");
       expect_read(16'h1000 + 16'(n) * 16'h1000, 32'h0002_0000 + n, 2'b00, "LANE_CTRL read");
       expect_read(16'h1000 + 16'(n) * 16'h1000 + 16'h0200 + 16'(4 * n), 32'h0003_0000 + n, 2'b00, "coefficient read");
     end
@@ -507,8 +507,8 @@ module str_axi_slave_tb;
     lane_busy[4] = 1'b1;
     wait_core(4);
     expect_write(16'h5004, 32'h5555_0000, 2'b10, "write to a busy lane");
-    check(lane_registers[4][8'h01] === 32'h0, "busy lane was written");
-    lane_registers[4][8'h01] = 32'h0003_4441;
+    check(lane_registers[4][8'h01] === 18'h0, "busy lane was written");
+    lane_registers[4][8'h01] = 18'h3_4441;
     expect_read(16'h5004, 32'h0, 2'b10, "read of a busy lane");
     expect_read(16'h4000, 32'h0002_0003, 2'b00, "neighbour of a busy lane");
     lane_busy[4] = 1'b0;
@@ -527,7 +527,7 @@ module str_axi_slave_tb;
         end
       join
       if (write_resp === 2'b00) begin
-        check(lane_registers[4][8'h02] === 32'h7700_0000 + offset, $sformatf("OKAY without the write, offset %0d", offset));
+        check(lane_registers[4][8'h02] === 18'(32'h7700_0000 + offset), $sformatf("OKAY without the write, offset %0d", offset));
       end else begin
         check(write_resp === 2'b10, "response neither OKAY nor SLVERR");
       end
@@ -568,7 +568,7 @@ module str_axi_slave_tb;
     #20;
     check(s_axi_bvalid === 1'b0, "response valid in axi reset");
     wait_core(12);
-    check(lane_registers[5][8'h04] === 32'h0000_00aa, "lane write lost");
+    check(lane_registers[5][8'h04] === 18'h0_00aa, "lane write lost");
     check(lane_enable === 8'hff && release_count === 8'h40 && irq === 1'b0, "global registers not reset");
     #123;
     s_axi_aresetn = 1'b1;
@@ -658,7 +658,7 @@ module str_axi_slave_tb;
         core_rst = 1'b0;
       end
     join
-    check(lane_registers[1][8'h02] !== 32'h11, "lane written while busy");
+    check(lane_registers[1][8'h02] !== 18'h11, "lane written while busy");
     lane_busy = 8'h00;
     wait_core(8);
     expect_write(16'h2008, 32'h0000_0011, 2'b00, "lane write after core reset");

@@ -28,13 +28,13 @@ module str_lane_tb;
   logic        cfg_valid = 1'b0;
   logic        cfg_write = 1'b0;
   logic [7:0]  cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
+  logic [17:0] cfg_wdata = '0;
   logic [17:0] cfg_rdata;
   logic        cfg_busy;
   logic        irq_lane;
   logic [6:0]  ovl_waddr;
   logic        ovl_wen;
-  logic [63:0] ovl_wdata;
+  logic [47:0] ovl_wdata;
   logic [6:0]  ovl_raddr;
   logic        ovl_ren;
   logic [63:0] ovl_rdata;
@@ -88,7 +88,7 @@ module str_lane_tb;
     .ovl_wdata  (ovl_wdata),
     .ovl_raddr  (ovl_raddr),
     .ovl_ren    (ovl_ren),
-    .ovl_rdata  (ovl_rdata),
+    .ovl_rdata  (ovl_rdata[47:0]),
     .dly_waddr  (dly_waddr),
     .dly_wen    (dly_wen),
     .dly_wdata  (dly_wdata),
@@ -122,7 +122,7 @@ module str_lane_tb;
     .rclk      (core_clk),
     .waddr_in  (ovl_waddr),
     .wen_in    (ovl_wen),
-    .wdata_in  (ovl_wdata),
+    .wdata_in  ({16'd0, ovl_wdata}),
     .wmask_in  ({64{1'b1}}),
     .raddr_in  (ovl_raddr),
     .ren_in    (ovl_ren),
@@ -237,7 +237,7 @@ module str_lane_tb;
     cfg_valid = 1'b1;
     cfg_write = write;
     cfg_addr = address;
-    cfg_wdata = data;
+    cfg_wdata = data[17:0];
     @(posedge core_clk);
     #0.1 cfg_valid = 1'b0;
     repeat (3) @(posedge core_clk);

@@ -10,7 +10,7 @@ module str_overlap_ctrl_tb;
   logic        slip_late = 1'b0;
   logic [6:0]  ovl_waddr;
   logic        ovl_wen;
-  logic [63:0] ovl_wdata;
+  logic [47:0] ovl_wdata;
   logic [6:0]  ovl_raddr;
   logic        ovl_ren;
   logic [63:0] ovl_rdata;
@@ -39,7 +39,7 @@ module str_overlap_ctrl_tb;
     .ovl_wdata     (ovl_wdata),
     .ovl_raddr     (ovl_raddr),
     .ovl_ren       (ovl_ren),
-    .ovl_rdata     (ovl_rdata),
+    .ovl_rdata     (ovl_rdata[47:0]),
     .fwd_valid     (fwd_valid),
     .fwd_first     (fwd_first),
     .fwd_i         (fwd_i),
@@ -51,7 +51,7 @@ module str_overlap_ctrl_tb;
     .rclk      (clk),
     .waddr_in  (ovl_waddr),
     .wen_in    (ovl_wen),
-    .wdata_in  (ovl_wdata),
+    .wdata_in  ({16'd0, ovl_wdata}),
     .wmask_in  ({64{1'b1}}),
     .raddr_in  (ovl_raddr),
     .ren_in    (ovl_ren),
@@ -60,6 +60,13 @@ module str_overlap_ctrl_tb;
 
   function automatic logic [31:0] sample(input int n);
     return {~n[11:0], 4'(n * 7), n[11:0], 4'(n * 3)};
+  endfunction
+
+  // the word keeps x = s >>> 4 of each I and Q
+  function automatic logic [23:0] stored(input int n);
+    logic [31:0] s;
+    s = sample(n);
+    return {s[31:20], s[15:4]};
   endfunction
 
   // entries every eight cycles, numbered from each reset
@@ -122,7 +129,7 @@ module str_overlap_ctrl_tb;
       ticked = ovl_wen || (second_at.size() != 0 && second_at[0] == cycle);
       if (ovl_wen) begin
         if (ovl_waddr != 7'(counted / 2)) fail($sformatf("write address %0d for sample %0d", ovl_waddr, counted));
-        if (ovl_wdata !== {sample(counted + 1), sample(counted)}) fail("write data");
+        if (ovl_wdata !== {stored(counted + 1), stored(counted)}) fail("write data");
         counted++;
         second_at.push_back(cycle + 4);
       end

@@ -1,0 +1,1926 @@
+module diopside_str_tb;
+
+  import str_tb_pkg::*;
+
+  localparam real SKEW_BASE = 4.0;
+  localparam int RELEASE_POINT = 248;
+  localparam real WATCHDOG_US = 100.0;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic sysref = 1'b0;
+  logic ctl_phase;
+
+  logic        rx_clk [LANES];
+  logic        rx_rst_n [LANES];
+  logic [65:0] rx_data [LANES];
+  logic        car_valid [LANES];
+  logic        car_sym [LANES];
+  logic [15:0] car_i [LANES];
+  logic [15:0] car_q [LANES];
+
+  logic        s_axi_aresetn;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  diopside_str dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .sysref        (sysref),
+    .ctl_phase     (ctl_phase),
+    .rx0_clk       (rx_clk[0]),
+    .rx0_rst_n     (rx_rst_n[0]),
+    .rx0_data      (rx_data[0]),
+    .car0_valid    (car_valid[0]),
+    .car0_sym      (car_sym[0]),
+    .car0_i        (car_i[0]),
+    .car0_q        (car_q[0]),
+    .rx1_clk       (rx_clk[1]),
+    .rx1_rst_n     (rx_rst_n[1]),
+    .rx1_data      (rx_data[1]),
+    .car1_valid    (car_valid[1]),
+    .car1_sym      (car_sym[1]),
+    .car1_i        (car_i[1]),
+    .car1_q        (car_q[1]),
+    .rx2_clk       (rx_clk[2]),
+    .rx2_rst_n     (rx_rst_n[2]),
+    .rx2_data      (rx_data[2]),
+    .car2_valid    (car_valid[2]),
+    .car2_sym      (car_sym[2]),
+    .car2_i        (car_i[2]),
+    .car2_q        (car_q[2]),
+    .rx3_clk       (rx_clk[3]),
+    .rx3_rst_n     (rx_rst_n[3]),
+    .rx3_data      (rx_data[3]),
+    .car3_valid    (car_valid[3]),
+    .car3_sym      (car_sym[3]),
+    .car3_i        (car_i[3]),
+    .car3_q        (car_q[3]),
+    .rx4_clk       (rx_clk[4]),
+    .rx4_rst_n     (rx_rst_n[4]),
+    .rx4_data      (rx_data[4]),
+    .car4_valid    (car_valid[4]),
+    .car4_sym      (car_sym[4]),
+    .car4_i        (car_i[4]),
+    .car4_q        (car_q[4]),
+    .rx5_clk       (rx_clk[5]),
+    .rx5_rst_n     (rx_rst_n[5]),
+    .rx5_data      (rx_data[5]),
+    .car5_valid    (car_valid[5]),
+    .car5_sym      (car_sym[5]),
+    .car5_i        (car_i[5]),
+    .car5_q        (car_q[5]),
+    .rx6_clk       (rx_clk[6]),
+    .rx6_rst_n     (rx_rst_n[6]),
+    .rx6_data      (rx_data[6]),
+    .car6_valid    (car_valid[6]),
+    .car6_sym      (car_sym[6]),
+    .car6_i        (car_i[6]),
+    .car6_q        (car_q[6]),
+    .rx7_clk       (rx_clk[7]),
+    .rx7_rst_n     (rx_rst_n[7]),
+    .rx7_data      (rx_data[7]),
+    .car7_valid    (car_valid[7]),
+    .car7_sym      (car_sym[7]),
+    .car7_i        (car_i[7]),
+    .car7_q        (car_q[7]),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .scan_clk      (1'b0),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  str_tb_axi_master u_axi (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ctl_phase  (ctl_phase),
+    .aresetn    (s_axi_aresetn),
+    .awaddr     (s_axi_awaddr),
+    .awprot     (s_axi_awprot),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .bresp      (s_axi_bresp),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .araddr     (s_axi_araddr),
+    .arprot     (s_axi_arprot),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready)
+  );
+
+  for (genvar n = 0; n < LANES; n++) begin : gen_lane
+    str_tb_lane_driver #(
+      .LANE (n)
+    ) u_driver (
+      .rx_clk  (rx_clk[n]),
+      .rx_data (rx_data[n])
+    );
+
+    str_tb_carrier_checker #(
+      .LANE (n)
+    ) u_checker (
+      .core_clk  (core_clk),
+      .car_valid (car_valid[n]),
+      .car_sym   (car_sym[n]),
+      .car_i     (car_i[n]),
+      .car_q     (car_q[n])
+    );
+  end
+
+  string test;
+  logic [31:0] coefficients [LANES][128];
+  logic [31:0] lane_settings [LANES][3];
+  int sysref_phase;
+  bit sysref_on;
+  int sysref_rises;
+  int core_low_cycles;
+  int release_low;
+  int release_high;
+  int baseline_latency;
+  bit finished;
+  real write_ns = 20.0;
+  real coefficients_done;
+  int pending_lane [$];
+  logic [15:0] pending_offset [$];
+  logic [31:0] pending_data [$];
+
+  // clocks
+
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(0.5 * period_ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    sysref <= sysref_on && (cycle + MULTIBLOCK_CYCLES - sysref_phase) % MULTIBLOCK_CYCLES < 4;
+    sysref_rises += sysref_on && (cycle + MULTIBLOCK_CYCLES - sysref_phase) % MULTIBLOCK_CYCLES == 0;
+  end
+
+  // outputs held while the core is in reset
+  always @(posedge core_clk) begin
+    core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
+    if (core_low_cycles > 12) begin
+      if (ctl_phase !== 1'b0) begin
+        error("ctl_phase is not low during core reset");
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (car_valid[n] !== 1'b0) begin
+          error($sformatf("car%0d_valid is not low during core reset", n));
+        end
+      end
+    end
+  end
+
+  // register access
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hF);
+    u_axi.post(AXI_WRITE, address, data, '0, 0, strobe);
+    response = u_axi.response;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    u_axi.post(AXI_READ, address);
+    data = u_axi.read_data;
+    response = u_axi.response;
+  endtask
+
+  task automatic axi_write_split(input logic [15:0] address, input logic [31:0] data, input int lead,
+                                 output logic [1:0] response);
+    u_axi.post(AXI_WRITE_SPLIT, address, data, '0, lead);
+    response = u_axi.response;
+  endtask
+
+  task automatic axi_write_and_read(input logic [15:0] write_address, input logic [31:0] data,
+                                    input logic [15:0] read_address, output logic [1:0] write_response,
+                                    output logic [31:0] read_data, output logic [1:0] read_response);
+    u_axi.post(AXI_WRITE_AND_READ, write_address, data, read_address);
+    write_response = u_axi.response;
+    read_data = u_axi.read_data;
+    read_response = u_axi.read_response;
+  endtask
+
+  task automatic axi_write_held(input logic [15:0] address, input logic [31:0] data, input int hold,
+                                input logic [15:0] read_address, output logic [1:0] response,
+                                output logic [31:0] read_data, output logic [1:0] read_response);
+    u_axi.post(AXI_WRITE_HELD, address, data, read_address, hold);
+    response = u_axi.response;
+    read_data = u_axi.read_data;
+    read_response = u_axi.read_response;
+  endtask
+
+  task automatic axi_read_begin(input logic [15:0] address);
+    u_axi.post(AXI_READ_BEGIN, address);
+  endtask
+
+  task automatic axi_write_begin(input logic [15:0] address, input logic [31:0] data);
+    u_axi.post(AXI_WRITE_BEGIN, address, data);
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [1:0] response;
+
+    axi_write(address, data, response);
+    if (response !== OKAY) begin
+      error($sformatf("write of %08h to %04h: response %b", data, address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+
+    axi_read(address, data, response);
+    if (response !== OKAY) begin
+      error($sformatf("read of %04h: response %b", address, response));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if (data !== expected) begin
+      error($sformatf("%s (%04h) reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // a lane answers SLVERR while its core side is in reset
+  task automatic lane_write(int lane, logic [15:0] offset, logic [31:0] data);
+    logic [1:0] response;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      axi_write(lane_address(lane, offset), data, response);
+      if (response === OKAY) begin
+        return;
+      end
+      if (response !== SLVERR) begin
+        break;
+      end
+    end
+    error($sformatf("lane %0d write of %08h to offset %03h: response %b", lane, data, offset, response));
+  endtask
+
+  task automatic lane_read(input int lane, input logic [15:0] offset, output logic [31:0] data);
+    logic [1:0] response;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      axi_read(lane_address(lane, offset), data, response);
+      if (response === OKAY) begin
+        return;
+      end
+      if (response !== SLVERR) begin
+        break;
+      end
+    end
+    error($sformatf("lane %0d read of offset %03h: response %b", lane, offset, response));
+  endtask
+
+  task automatic lane_expect(int lane, logic [15:0] offset, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    lane_read(lane, offset, data);
+    if (data !== expected) begin
+      error($sformatf("lane %0d %s reads %08h, expected %08h", lane, what, data, expected));
+    end
+  endtask
+
+  // case files
+
+  task automatic read_case();
+    string name;
+    string folder;
+    int fd;
+
+    if (!$value$plusargs("case=%s", name)) begin
+      case (test)
+        "impulse", "axi": name = "impulse";
+        "timing": name = "timing";
+        "link_errors": name = "errors";
+        default: name = "workload";
+      endcase
+    end
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    case_path = {folder, "/", name};
+
+    name = {case_path, "/info.hex"};
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      error($sformatf("the case %s is missing", case_path));
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh(name, case_info, 0, 6);
+    case_blocks = case_info[0];
+    case_first_m = case_info[1];
+    case_last_m = case_info[2];
+    case_samples = case_info[3];
+    case_lanes = case_info[4];
+    case_crc_errors = case_info[5];
+    if (case_lanes < 1 || case_lanes > LANES || case_blocks < 64 || case_first_m > case_last_m) begin
+      error($sformatf("%s does not read as a case", name));
+      finish_run();
+    end
+    note($sformatf("case %s: %0d blocks, multiblocks %0d to %0d, %0d samples, %0d lanes, CRC_ERRORS %0d, info[6] %08h",
+                   case_path, case_blocks, case_first_m, case_last_m, case_samples, case_lanes, case_crc_errors, case_info[6]));
+
+    for (int n = 0; n < LANES; n++) begin
+      logic [15:0] words [0:127];
+      logic [31:0] settings [0:2];
+
+      $readmemh($sformatf("%s/coef_lane%0d.hex", case_path, file_lane(n)), words);
+      foreach (words[k]) begin
+        coefficients[n][k] = {16'h0, words[k]};
+      end
+      $readmemh($sformatf("%s/ctrl_lane%0d.hex", case_path, file_lane(n)), settings);
+      foreach (settings[k]) begin
+        lane_settings[n][k] = settings[k];
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      skew_target[n] = SKEW_BASE;
+      skew_now[n] = SKEW_BASE;
+      skew_step[n] = 2.0;
+    end
+
+    // every lane's coefficients cost 2.4 us of writes, so runs that need
+    // fewer lanes use fewer: the slipping and TAU_INIT lanes of the timing
+    // case, the extreme delays and the saturating lane of the impulse case,
+    // one quiet and one lock-loss lane of the errors case.
+    case (test)
+      "timing": use_lanes(8'h83);
+      "impulse": use_lanes(8'hE4);
+      "reset_core": use_lanes(8'h25);
+      "link_errors": use_lanes(8'h03);
+      "buffer": use_lanes(8'hE0);
+      "reset_axi": use_lanes(8'h81);
+      "axi": use_lanes(8'h21);
+      default: use_lanes(8'hFF);
+    endcase
+    case_slot = test == "axi" ? 64'h3fff_ffff_ffff_ffff : BLOCKS_PER_MULTIBLOCK;
+    foreach (lane_origin[n]) begin
+      lane_origin[n] = case_slot;
+    end
+    case_ready = 1'b1;
+  endtask
+
+  // power-on
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      rx_rst_n[n] = 1'b0;
+    end
+    #(40.0 * period_ns + 0.3);
+    for (int n = 0; n < LANES; n++) begin
+      #(0.7);
+      rx_rst_n[n] = 1'b1;
+    end
+    #(20.0 * period_ns);
+    core_rst_n = 1'b1;
+
+    // ctl_clk stops during core reset, so the AXI reset is held until the
+    // slave has seen a few edges of it
+    u_axi.wait_cycles(8);
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // coefficient writes queued to fill the waits of the release trials
+  task automatic queue_coefficients();
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k < 128; k++) begin
+        if (lane_used[n]) begin
+          pending_lane.push_back(n);
+          pending_offset.push_back(COEF_BASE + 16'(4 * k));
+          pending_data.push_back(coefficients[n][k]);
+        end
+      end
+    end
+  endtask
+
+  task automatic write_pending_until(real limit);
+    real begun;
+
+    while ($realtime < limit && pending_lane.size() > 0) begin
+      begun = $realtime;
+      lane_write(pending_lane.pop_front(), pending_offset.pop_front(), pending_data.pop_front());
+      write_ns = 0.9 * write_ns + 0.1 * ($realtime - begun);
+    end
+    wait_ns(limit - $realtime);
+  endtask
+
+  task automatic write_pending();
+    while (pending_lane.size() > 0) begin
+      lane_write(pending_lane.pop_front(), pending_offset.pop_front(), pending_data.pop_front());
+    end
+  endtask
+
+  task automatic program_lanes();
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n]) begin
+        lane_write(n, TAU_INIT, lane_settings[n][2]);
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n]) begin
+        lane_write(n, LOOP_GAIN, lane_settings[n][1]);
+        lane_write(n, LANE_CTRL, lane_settings[n][0]);
+      end
+    end
+  endtask
+
+  task automatic pulse_core_reset(real width);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ns(real duration);
+    if (duration > 0.0) begin
+      #(duration);
+    end
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_valid(int lane);
+    while (car_valid[lane] !== 1'b1) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_slot(int lane, longint slot);
+    while (lane_slot[lane] < slot) begin
+      #(slot_ns());
+    end
+  endtask
+
+  // every lane in use has been ready at least once
+  task automatic wait_locked();
+    logic [31:0] status;
+    logic [7:0] seen;
+    real limit;
+
+    seen = ~used_mask();
+    limit = $realtime + 6000.0 * period_ns;
+    while (seen != 8'hFF && $realtime < limit) begin
+      reg_read(REG_ALIGN_STATUS, status);
+      seen |= status[7:0];
+      write_pending_until($realtime + 40.0 * period_ns);
+    end
+    if (seen != 8'hFF) begin
+      error($sformatf("lanes %08b never showed lane_ready", ~seen));
+    end
+  endtask
+
+  // a SYSREF edge after a core reset phases the count again
+  task automatic wait_sysref_seen();
+    logic [31:0] status;
+    int target;
+
+    target = sysref_rises + 1;
+    while (sysref_rises < target) begin
+      write_pending_until($realtime + 40.0 * period_ns);
+    end
+    write_pending_until($realtime + 8.0 * period_ns);
+    reg_read(REG_ALIGN_STATUS, status);
+    if (!status[16]) begin
+      error("ALIGN_STATUS does not show SYSREF seen after a SYSREF edge");
+    end
+  endtask
+
+  // one release attempt at a count, the lanes enabled for a little over one
+  // multiblock. Every attempt starts from a core reset, as the releases of
+  // the runs do, and waits for SYSREF to phase the count again. The receivers
+  // stay locked through it.
+  task automatic release_trial(input int count, output bit released);
+    logic [31:0] status;
+
+    pulse_core_reset(10.0 * period_ns);
+    wait_sysref_seen();
+    reg_write(REG_RELEASE_COUNT, 32'(count % MULTIBLOCK_CYCLES));
+    reg_write(REG_LANE_ENABLE, 32'(used_mask()));
+    write_pending_until($realtime + 280.0 * period_ns);
+    reg_write(REG_LANE_ENABLE, 32'h0);
+    reg_read(REG_ALIGN_STATUS, status);
+    released = (status[15:8] & used_mask()) != 0;
+    if (released && status[15:8] != used_mask()) begin
+      error($sformatf("release trial at count %0d released lanes %08b apart from the others", count, status[15:8]));
+    end
+  endtask
+
+  // the release window rests on latencies that the interface leaves free, so
+  // it is measured: with every lane at one skew, the counts that release
+  // form one arc [low, high) of the multiblock.
+  task automatic find_release_window(int resolution, bit find_high);
+    bit probe [4];
+    int rising;
+    int falling;
+    int low;
+    int high;
+    int middle;
+    bit released;
+
+    for (int p = 0; p < 4; p++) begin
+      release_trial(64 * p, probe[p]);
+    end
+    rising = -1;
+    falling = -1;
+    for (int p = 0; p < 4; p++) begin
+      if (probe[p] && !probe[(p + 3) % 4]) begin
+        rising = p;
+      end
+      if (probe[p] && !probe[(p + 1) % 4]) begin
+        falling = p;
+      end
+    end
+    if (rising < 0 || falling < 0) begin
+      error($sformatf("no release window: lanes release at counts 0, 64, 128, 192: %b %b %b %b",
+                      probe[0], probe[1], probe[2], probe[3]));
+      release_low = 64;
+      release_high = 64 + 112;
+      return;
+    end
+
+    low = 64 * rising - 64;
+    high = 64 * rising;
+    while (high - low > resolution) begin
+      middle = (low + high) / 2;
+      release_trial(middle + MULTIBLOCK_CYCLES, released);
+      if (released) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    release_low = high;
+
+    // with a narrow skew spread the middle of the last probe step will do
+    low = 64 * falling;
+    high = 64 * falling + 64;
+    if (!find_high) begin
+      low = high - 32;
+      high = low;
+    end
+    while (high - low > resolution) begin
+      middle = (low + high) / 2;
+      release_trial(middle, released);
+      if (released) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    release_high = high;
+    if (release_high < release_low) begin
+      release_high += MULTIBLOCK_CYCLES;
+    end
+    note($sformatf("release window with equal skews: counts %0d to %0d, %0d cycles", release_low, release_high - 1,
+                   release_high - release_low));
+  endtask
+
+  // the release lands in the middle of the window left by the skew spread, at
+  // a fixed count late in the multiblock, so that a core reset ending at any
+  // phase sees a SYSREF edge before its first unphased release point.
+  task automatic set_release(real spread);
+    int target;
+    int spread_cycles;
+
+    spread_cycles = int'(spread / period_ns + 0.5);
+    if (release_high - release_low < spread_cycles + 4) begin
+      error($sformatf("the release window of %0d cycles cannot take %0d cycles of lane skew",
+                      release_high - release_low, spread_cycles));
+    end
+    target = (release_low + spread_cycles + release_high) / 2;
+    sysref_phase = (target - RELEASE_POINT + 4 * MULTIBLOCK_CYCLES) % MULTIBLOCK_CYCLES;
+    reg_write(REG_RELEASE_COUNT, RELEASE_POINT);
+  endtask
+
+  function automatic void choose_skews(real spread);
+    int used [$];
+    int early;
+    int late;
+
+    for (int n = 0; n < LANES; n++) begin
+      skew_target[n] = SKEW_BASE + spread * real'($urandom_range(100000)) / 100000.0;
+      if (lane_used[n]) begin
+        used.push_back(n);
+      end
+    end
+    used.shuffle();
+    early = used[0];
+    late = used[1];
+    skew_target[early] = SKEW_BASE + real'($urandom_range(999)) / 1000.0;
+    skew_target[late] = SKEW_BASE + spread - real'($urandom_range(999)) / 1000.0;
+  endfunction
+
+  function automatic real skew_settle_ns();
+    real longest;
+
+    longest = 0.0;
+    for (int n = 0; n < LANES; n++) begin
+      real distance;
+
+      distance = skew_target[n] > skew_now[n] ? skew_target[n] - skew_now[n] : skew_now[n] - skew_target[n];
+      if (distance / skew_step[n] > longest) begin
+        longest = distance / skew_step[n];
+      end
+    end
+    return (longest + 2.0) * slot_ns();
+  endfunction
+
+  function automatic longint latest_slot();
+    longint latest;
+
+    latest = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_slot[n] > latest) begin
+        latest = lane_slot[n];
+      end
+    end
+    return latest;
+  endfunction
+
+  // setup shared by every run. The coefficients are written while the
+  // release window is measured on the case stream, which loops over its
+  // first multiblocks. All streams are then rewound inside a core reset, and
+  // the registers that the rewind disturbs are cleared, so that the lanes
+  // start as from power-on. The last coefficient writes overlap the fill of
+  // the first blocks, ending well before the first inverse pass.
+  task automatic bring_up(real spread);
+    longint boundary;
+    longint lead;
+    real rewound;
+    real reset_end;
+
+    if (case_slot > 64'h1000_0000) begin
+      case_slot = (latest_slot() / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK;
+      foreach (lane_origin[n]) begin
+        lane_origin[n] = case_slot;
+      end
+    end
+    reg_write(REG_LANE_ENABLE, 32'h0);
+    sysref_on = 1'b1;
+    queue_coefficients();
+    wait_locked();
+    find_release_window(spread > 80.0 ? 4 : 8, spread > 80.0);
+    set_release(spread);
+
+    choose_skews(spread);
+    for (int n = 0; n < LANES; n++) begin
+      skew_step[n] = 4.0;
+    end
+    lead = longint'(skew_settle_ns() / slot_ns()) + 8;
+    if (longint'((real'(pending_lane.size()) * write_ns - 400.0 * period_ns) / slot_ns()) > lead) begin
+      lead = longint'((real'(pending_lane.size()) * write_ns - 400.0 * period_ns) / slot_ns());
+    end
+    boundary = next_boundary(lead);
+    for (int n = 0; n < LANES; n++) begin
+      rewind(n, boundary);
+    end
+    rewound = real'(boundary) * slot_ns();
+    write_pending_until(rewound - 30.0 * period_ns);
+    core_rst_n = 1'b0;
+    reset_end = safe_reset_end(rewound + used_skew(1'b1) + 16.0);
+    wait_ns(reset_end - $realtime);
+    core_rst_n = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      skew_step[n] = 2.0;
+    end
+    checking = 1'b1;
+    program_lanes();
+    reg_write(REG_LANE_ENABLE, 32'(used_mask()));
+    write_pending_until(rewound + used_skew(1'b1) + 450.0 * period_ns);
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n]) begin
+        lane_write(n, CRC_ERRORS, 32'h0);
+        lane_write(n, LANE_EVENTS, 32'h3F);
+      end
+    end
+    write_pending();
+    coefficients_done = $realtime;
+  endtask
+
+  function automatic logic [7:0] used_mask();
+    logic [7:0] mask;
+
+    for (int n = 0; n < LANES; n++) begin
+      mask[n] = lane_used[n];
+    end
+    return mask;
+  endfunction
+
+  function automatic void use_lanes(logic [7:0] mask);
+    for (int n = 0; n < LANES; n++) begin
+      lane_used[n] = mask[n];
+    end
+  endfunction
+
+  // results
+
+  function automatic int latency(int lane);
+    return int'((first_time[lane] - lane_case_time(lane, release_m[lane])) / period_ns + 0.5);
+  endfunction
+
+  task automatic wait_starts(int count[LANES], string what);
+    real limit;
+    bit done;
+
+    limit = $realtime + 8000.0 * period_ns;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_used[n] && (starts[n] < count[n] || bursts[n] < 1 || release_m[n] < 0 && burst_first[n] + 100 > cycle)) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && $realtime < limit);
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n] && starts[n] == 1 && coefficients_done > first_time[n] - 262.0 * period_ns) begin
+        error($sformatf("carrier %0d started before its coefficients were written", n));
+      end
+    end
+    if (!done) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_used[n] && starts[n] < count[n]) begin
+          error($sformatf("%s: carrier %0d has not started", what, n));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_all_started(int count, string what);
+    int target [LANES];
+
+    foreach (target[n]) begin
+      target[n] = count;
+    end
+    wait_starts(target, what);
+  endtask
+
+  // every lane released from one multiblock, first samples on one cycle
+  function automatic void check_common_start(string what);
+    int first;
+
+    first = -1;
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n] && release_m[n] < 0) begin
+        error($sformatf("%s: carrier %0d has no single release multiblock", what, n));
+        return;
+      end
+      if (lane_used[n] && first < 0) begin
+        first = n;
+      end
+    end
+    for (int n = first + 1; n < LANES; n++) begin
+      if (lane_used[n] && (first_cycle[n] != first_cycle[first] || release_m[n] != release_m[first])) begin
+        error($sformatf("%s: carrier %0d starts on cycle %0d from multiblock %0d, carrier %0d on cycle %0d from multiblock %0d",
+                        what, n, first_cycle[n], release_m[n], first, first_cycle[first], release_m[first]));
+      end
+    end
+    note($sformatf("%s: carriers %08b start on cycle %0d from multiblock %0d, %0d cycles after its boundary", what,
+                   used_mask(), first_cycle[first], release_m[first], latency(first)));
+  endfunction
+
+  function automatic int first_used();
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n]) begin
+        return n;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_latency(int lane, string what);
+    if (!lane_used[lane]) begin
+      return;
+    end
+    if (release_m[lane] < 0) begin
+      error($sformatf("%s: carrier %0d has no single release multiblock", what, lane));
+    end else if (latency(lane) != baseline_latency) begin
+      error($sformatf("%s: carrier %0d starts %0d cycles after the boundary of multiblock %0d, first start %0d",
+                      what, lane, latency(lane), release_m[lane], baseline_latency));
+    end
+  endfunction
+
+  task automatic wait_bursts(int count, string what);
+    int target [LANES];
+    real limit;
+    bit done;
+
+    foreach (target[n]) begin
+      target[n] = allow_restart[n] || !lane_used[n] ? 0 : bursts[n] + count;
+    end
+    limit = $realtime + real'(count + 4) * 400.0 * period_ns;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int n = 0; n < LANES; n++) begin
+        if (bursts[n] < target[n]) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && $realtime < limit);
+    if (!done) begin
+      error($sformatf("%s: carriers stopped before %0d more bursts", what, count));
+    end
+  endtask
+
+  function automatic int available_bursts();
+    return case_samples / SAMPLES_PER_BLOCK;
+  endfunction
+
+  task automatic expect_events(int lane, logic [5:0] must_set, logic [5:0] must_clear);
+    logic [31:0] events;
+
+    if (!lane_used[lane]) begin
+      return;
+    end
+    lane_read(lane, LANE_EVENTS, events);
+    if ((events[5:0] & must_set) != must_set || (events[5:0] & must_clear) != 0) begin
+      error($sformatf("lane %0d LANE_EVENTS is %06b: bits %06b must be set and %06b clear", lane, events[5:0], must_set,
+                      must_clear));
+    end
+  endtask
+
+  // a core reset must not end, after its synchronizer, in the few cycles
+  // after a SYSREF edge
+  function automatic real safe_reset_end(real earliest);
+    real position;
+
+    position = ((earliest / period_ns) - real'(sysref_phase)) / real'(MULTIBLOCK_CYCLES);
+    position = (position - $floor(position)) * real'(MULTIBLOCK_CYCLES);
+    if (position < 16.0) begin
+      return earliest + (16.0 - position) * period_ns;
+    end
+    if (position > real'(MULTIBLOCK_CYCLES) - 6.0) begin
+      return earliest + (real'(MULTIBLOCK_CYCLES) + 16.0 - position) * period_ns;
+    end
+    return earliest;
+  endfunction
+
+  function automatic void allow_all_restarts(bit allow);
+    for (int n = 0; n < LANES; n++) begin
+      allow_restart[n] = allow;
+    end
+  endfunction
+
+  // a slip moves a frame by four cycles because the samples arrive so, not
+  // because the lane is slower, so slipped frames count at 384 cycles.
+  function automatic void print_rate();
+    real slowest;
+
+    slowest = 1.0e9;
+    for (int n = 0; n < LANES; n++) begin
+      real span;
+      real rate;
+
+      if (!lane_used[n]) begin
+        continue;
+      end
+      rate = 0.0;
+      span = real'(burst_last[n] - burst_first[n]);
+      if (bursts[n] > 1) begin
+        rate = 1000.0 * real'(SAMPLES_PER_BLOCK * (bursts[n] - 1)) / (span * period_ns);
+        note($sformatf("carrier %0d: %0.3f MS/s over %0d bursts, with %0d and %0d frames moved by slips", n, rate,
+                       bursts[n], slips_95[n], slips_97[n]));
+        rate = 1000.0 * real'(SAMPLES_PER_BLOCK * (bursts[n] - 1))
+               / ((span + 4.0 * real'(slips_95[n] - slips_97[n])) * period_ns);
+      end
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+    $display("FIGURE carrier_msps %0.3f", slowest);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      $display("carrier %0d: %0d starts, latest from multiblock %0d on cycle %0d, %0d bursts, %0d samples, %0d mismatches, slips %0d/%0d",
+               n, starts[n], release_m[n], first_cycle[n], bursts[n], samples_seen[n], mismatches[n], slips_95[n], slips_97[n]);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_US * 1000.0 * period_ns);
+    error($sformatf("watchdog: test %s still running after %0.0f us", test, WATCHDOG_US));
+    finish_run();
+  end
+
+  always @(posedge core_clk) begin
+    if (errors > 20) begin
+      finish_run();
+    end
+  end
+
+  // runs
+
+  task automatic run_workload();
+    wait_all_started(1, "workload");
+    check_common_start("workload");
+    baseline_latency = latency(first_used());
+    wait_bursts((available_bursts() < 8 ? available_bursts() : 8) - 2, "workload");
+    for (int n = 0; n < LANES; n++) begin
+      expect_events(n, '0, 6'b011111);
+    end
+    print_rate();
+    $display("FIGURE cycles %0d", baseline_latency);
+    check_every_interrupt();
+  endtask
+
+  // one sync-header error on an ignored sync bit of every lane, then each
+  // lane's interrupt through IRQ_STATUS and irq, cleared lane by lane
+  task automatic check_every_interrupt();
+    int target;
+    logic [31:0] status;
+
+    for (int n = 0; n < LANES; n++) begin
+      lane_write(n, LANE_IRQ_ENABLE, 32'h1 << EVENT_SYNC_HEADER);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    if (irq !== 1'b0) begin
+      error("irq is high before any lane event");
+    end
+    target = lane_multiblock(0) + 2;
+    for (int n = 0; n < LANES; n++) begin
+      header_override[n][target * BLOCKS_PER_MULTIBLOCK + 20] = 2'b00;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      wait_slot(n, lane_origin[n] + (target + 1) * BLOCKS_PER_MULTIBLOCK);
+    end
+    wait_ns(100.0 * period_ns);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, "IRQ_STATUS after a sync-header error on every lane");
+    for (int n = 0; n < LANES; n++) begin
+      if (irq !== 1'b1) begin
+        error($sformatf("irq is low while lanes %0d to 7 have their interrupt set", n));
+      end
+      expect_events(n, 6'b000001, 6'b011110);
+      lane_write(n, LANE_EVENTS, 32'h1 << EVENT_SYNC_HEADER);
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[7:0] != 8'hFE << n) begin
+        error($sformatf("IRQ_STATUS is %02h after clearing the events of lanes 0 to %0d", status[7:0], n));
+      end
+    end
+    u_axi.wait_cycles(4);
+    if (irq !== 1'b0) begin
+      error("irq stays high after every lane event was cleared");
+    end
+  endtask
+
+  task automatic run_impulse();
+    wait_all_started(1, "impulse");
+    wait_bursts(available_bursts() < 10 ? available_bursts() - 2 : 8, "impulse");
+    for (int n = 0; n < LANES; n++) begin
+      expect_events(n, '0, 6'b011111);
+    end
+  endtask
+
+  task automatic run_timing();
+    int total_95;
+    int total_97;
+    logic [31:0] count;
+
+    wait_all_started(1, "timing");
+    wait_bursts(available_bursts() < 16 ? available_bursts() - 2 : 14, "timing");
+
+    total_95 = 0;
+    total_97 = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (!lane_used[n]) begin
+        continue;
+      end
+      // a slip counts at the loop update after the burst whose start
+      // already shows it, so the register may trail the spacing by one
+      lane_read(n, SLIP_COUNT, count);
+      if (count[15:8] + 8'd1 < 8'(slips_95[n]) || count[15:8] > 8'(slips_95[n] + 1)
+          || count[7:0] + 8'd1 < 8'(slips_97[n]) || count[7:0] > 8'(slips_97[n] + 1)) begin
+        error($sformatf("lane %0d SLIP_COUNT is %04h, bursts show %0d slips of 95 and %0d of 97", n, count[15:0],
+                        slips_95[n], slips_97[n]));
+      end
+      expect_events(n, slips_95[n] + slips_97[n] > 0 ? 6'b100000 : 6'b000000, 6'b011111);
+      total_95 += slips_95[n];
+      total_97 += slips_97[n];
+    end
+    note($sformatf("slips seen in burst spacing: %0d of 95 samples, %0d of 97", total_95, total_97));
+    if (total_95 < 2 || total_97 < 2) begin
+      error($sformatf("the timing case must force repeated slips both ways, saw %0d and %0d", total_95, total_97));
+    end
+  endtask
+
+  // next multiblock boundary that every lane reaches after a number of slots
+  function automatic longint next_boundary(longint lead);
+    return ((latest_slot() + lead) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK;
+  endfunction
+
+  function automatic void rewind(int lane, longint slot);
+    rewind_to[lane] = case_first_m;
+    rewind_at[lane] = slot;
+  endfunction
+
+  function automatic real used_skew(bit latest);
+    real found;
+
+    found = latest ? -1.0e9 : 1.0e9;
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n] && (latest ? skew_target[n] > found : skew_target[n] < found)) begin
+        found = skew_target[n];
+      end
+    end
+    return found;
+  endfunction
+
+  // which multiblock each write side restarts at, taking the 30 ns that the
+  // specification gives for leaving reset
+  function automatic void note_restart_split(string what, real reset_end, real boundary);
+    int later;
+
+    later = 0;
+    for (int n = 0; n < LANES; n++) begin
+      later += lane_used[n] && reset_end + 30.0 > boundary + skew_target[n];
+    end
+    note($sformatf("%s ends at %0.1f ns; about %0d lanes restart a multiblock after the others", what, reset_end, later));
+  endfunction
+
+  // a core reset in mid-traffic, with the streams rewound at a boundary
+  // inside it. The reset ends in the rewound multiblock, before the next
+  // multiblock start or, for a split, among the lanes' next starts.
+  task automatic core_reset_round(string what, bit split, real width, bit first_access);
+    longint boundary;
+    real rewound;
+    real next_start;
+    real reset_end;
+    real early;
+    real late;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    allow_all_restarts(1'b1);
+    if (width == 0.0) begin
+      core_rst_n = 1'b0;
+    end
+    boundary = next_boundary(longint'(skew_settle_ns() / slot_ns()) + 8);
+    for (int n = 0; n < LANES; n++) begin
+      rewind(n, boundary);
+    end
+    early = used_skew(1'b0);
+    late = used_skew(1'b1);
+    rewound = real'(boundary) * slot_ns();
+    next_start = rewound + MULTIBLOCK_CYCLES * period_ns;
+    if (split) begin
+      reset_end = next_start + early + (late - early) * real'($urandom_range(20, 80)) / 100.0 - 30.0;
+    end else begin
+      reset_end = rewound + late + 16.0 + real'($urandom_range(1000)) / 1000.0 * (next_start - rewound - 56.0 - late + early);
+    end
+    reset_end = safe_reset_end(reset_end);
+    note_restart_split(what, reset_end, next_start);
+
+    if (width == 0.0) begin
+      wait_ns(reset_end - $realtime);
+      core_rst_n = 1'b1;
+    end else begin
+      wait_ns(reset_end - width - $realtime);
+      pulse_core_reset(width);
+    end
+    if (first_access) begin
+      axi_read(REG_RELEASE_COUNT, data, response);
+      if (response !== OKAY || data !== 32'(RELEASE_POINT)) begin
+        error($sformatf("first access after core reset: RELEASE_COUNT reads %08h with response %b", data, response));
+      end
+    end
+  endtask
+
+  task automatic run_align();
+    wait_all_started(1, "align start");
+    check_common_start("align start");
+    baseline_latency = latency(first_used());
+
+    for (int round = 1; round <= 10; round++) begin
+      string what;
+
+      what = $sformatf("align reset %0d", round);
+      choose_skews(100.0);
+      for (int n = 0; n < LANES; n++) begin
+        skew_step[n] = 5.0;
+      end
+      core_reset_round(what, round % 2 == 0, 0.0, 1'b0);
+      program_lanes();
+      wait_all_started(round + 1, what);
+      check_common_start(what);
+      for (int n = 0; n < LANES; n++) begin
+        check_latency(n, what);
+      end
+      allow_all_restarts(1'b0);
+    end
+    wait_bursts(1, "align end");
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] != 11) begin
+        error($sformatf("carrier %0d started %0d times in 10 resets", n, starts[n]));
+      end
+    end
+  endtask
+
+  task automatic run_reset_core();
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00A5);
+    wait_all_started(1, "reset_core start");
+    check_common_start("reset_core start");
+    baseline_latency = latency(first_used());
+    wait_bursts(1, "reset_core start");
+
+    // long reset, asserted in the middle of a burst
+    wait_valid(first_used());
+    wait_ns(40.0 * period_ns + 0.37);
+    core_reset_round("reset_core long reset", 1'b0, 0.0, 1'b1);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_00A5, "IRQ_ENABLE after core reset");
+    reg_expect(REG_LANE_ENABLE, 32'(used_mask()), "LANE_ENABLE after core reset");
+    lane_expect(2, LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after core reset");
+    lane_expect(5, LANE_CTRL, 32'h0, "LANE_CTRL after core reset");
+    lane_expect(5, TAU_INIT, 32'h0, "TAU_INIT after core reset");
+    program_lanes();
+    wait_all_started(2, "reset_core long reset");
+    check_common_start("reset_core long reset");
+    for (int n = 0; n < LANES; n++) begin
+      check_latency(n, "reset_core long reset");
+    end
+    allow_all_restarts(1'b0);
+    wait_bursts(1, "reset_core long reset");
+
+    // 3 ns pulse while the rx side keeps writing
+    core_reset_round("reset_core 3 ns pulse", 1'b0, 3.0, 1'b1);
+    program_lanes();
+    wait_all_started(3, "reset_core 3 ns pulse");
+    check_common_start("reset_core 3 ns pulse");
+    for (int n = 0; n < LANES; n++) begin
+      check_latency(n, "reset_core 3 ns pulse");
+    end
+    allow_all_restarts(1'b0);
+    wait_bursts(1, "reset_core 3 ns pulse");
+
+    // a rewind while running leaves a CRC error
+    for (int n = 0; n < LANES; n++) begin
+      expect_events(n, '0, 6'b011101);
+    end
+  endtask
+
+  task automatic run_reset_rx();
+    int order [$];
+    int target [LANES];
+    logic [31:0] data;
+    logic [1:0] response;
+
+    wait_all_started(1, "reset_rx start");
+    check_common_start("reset_rx start");
+    baseline_latency = latency(first_used());
+    wait_bursts(1, "reset_rx start");
+
+    for (int n = 0; n < LANES; n++) begin
+      order.push_back(n);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      int lane;
+
+      lane = order[i];
+      if (i == 0) begin
+        wait_valid(lane);
+        wait_ns(30.0 * period_ns + 0.41);
+      end else begin
+        wait_ns(real'($urandom_range(60, 160)) * period_ns + real'($urandom_range(999)) / 1000.0);
+      end
+      allow_restart[lane] = 1'b1;
+      rx_rst_n[lane] = 1'b0;
+      rewind(lane, ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK);
+      wait_ns(30.0 * period_ns);
+      axi_read(lane_address(lane, LANE_CTRL), data, response);
+      if (response !== SLVERR || data !== 32'h0) begin
+        error($sformatf("lane %0d in rx reset: LANE_CTRL reads %08h with response %b", lane, data, response));
+      end
+      wait_ns(real'($urandom_range(0, 60)) + real'($urandom_range(999)) / 1000.0);
+      rx_rst_n[lane] = 1'b1;
+
+      axi_read(lane_address(lane, TAU_INIT), data, response);
+      if (!(response === OKAY && data === lane_settings[lane][2] || response === SLVERR && data === 32'h0)) begin
+        error($sformatf("first access after rx%0d reset: TAU_INIT reads %08h with response %b", lane, data, response));
+      end
+      reg_expect(REG_ID, ID_VALUE, "ID after an rx reset");
+    end
+
+    foreach (target[n]) begin
+      target[n] = 2;
+    end
+    wait_starts(target, "reset_rx rejoin");
+    for (int n = 0; n < LANES; n++) begin
+      check_latency(n, $sformatf("reset_rx rejoin of lane %0d", n));
+      lane_expect(n, TAU_INIT, lane_settings[n][2], "TAU_INIT after its rx reset");
+      lane_expect(n, LOOP_GAIN, lane_settings[n][1], "LOOP_GAIN after its rx reset");
+    end
+    allow_all_restarts(1'b0);
+    wait_bursts(1, "reset_rx end");
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] != 2) begin
+        error($sformatf("carrier %0d started %0d times for one rx reset", n, starts[n]));
+      end
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0081);
+    wait_all_started(1, "reset_axi start");
+    wait_bursts(1, "reset_axi start");
+
+    // an AXI reset enables every lane again, so idle lanes may be released
+    for (int n = 0; n < LANES; n++) begin
+      allow_restart[n] = !lane_used[n];
+    end
+
+    // write response left waiting, then reset
+    axi_write_begin(REG_IRQ_ENABLE, 32'h0000_0042);
+    u_axi.wait_cycles(3);
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b0;
+    u_axi.drop_all();
+    u_axi.wait_cycles(20);
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b1;
+    axi_read(REG_ID, data, response);
+    if (response !== OKAY || data !== ID_VALUE) begin
+      error($sformatf("first access after AXI reset: ID reads %08h with response %b", data, response));
+    end
+    reg_expect(REG_RELEASE_COUNT, 32'h40, "RELEASE_COUNT after AXI reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after AXI reset");
+    reg_expect(REG_LANE_ENABLE, 32'hFF, "LANE_ENABLE after AXI reset");
+    reg_write(REG_LANE_ENABLE, 32'(used_mask()));
+    reg_write(REG_RELEASE_COUNT, RELEASE_POINT);
+
+    // lane read in flight, then reset
+    axi_read_begin(lane_address(3, LOOP_GAIN));
+    u_axi.wait_cycles(1);
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b0;
+    u_axi.drop_all();
+    wait_ns(real'($urandom_range(10, 60)) + 0.29);
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b1;
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0003, response);
+    if (response !== OKAY) begin
+      error($sformatf("first access after AXI reset: write response %b", response));
+    end
+    reg_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE written after AXI reset");
+
+    // requests held valid through a reset are not taken
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b0;
+    u_axi.offer_all(REG_IRQ_ENABLE, 32'h0000_005A, REG_ID);
+    u_axi.wait_cycles(10);
+    u_axi.drive_point();
+    u_axi.drop_all();
+    u_axi.drive_point();
+    s_axi_aresetn = 1'b1;
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write held through AXI reset");
+    reg_write(REG_LANE_ENABLE, 32'(used_mask()));
+    reg_write(REG_RELEASE_COUNT, RELEASE_POINT);
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n]) begin
+        lane_expect(n, LOOP_GAIN, lane_settings[n][1], "LOOP_GAIN after AXI reset");
+        lane_expect(n, TAU_INIT, lane_settings[n][2], "TAU_INIT after AXI reset");
+      end
+    end
+    if (irq !== 1'b0) begin
+      error("irq is high with no lane event");
+    end
+    wait_bursts(1, "reset_axi end");
+    for (int n = 0; n < LANES; n++) begin
+      expect_events(n, '0, 6'b011111);
+      if (lane_used[n] && starts[n] != 1) begin
+        error($sformatf("carrier %0d started %0d times across AXI resets", n, starts[n]));
+      end
+    end
+  endtask
+
+  function automatic int lane_multiblock(int lane);
+    return int'((lane_slot[lane] - lane_origin[lane]) / BLOCKS_PER_MULTIBLOCK);
+  endfunction
+
+  // CRC failures that a lane must have counted by a read: those checked from
+  // the receiver's first multiblock on, outside a lock gap, and not too close
+  // to the read
+  function automatic void crc_expectation(int lane, int gap_start, real read_time, output int sure, output int maybe);
+    sure = 0;
+    maybe = 0;
+    foreach (crc_fail_time[lane][m]) begin
+      if (m >= case_info[6] && !(m >= gap_start && m <= gap_start + 2)) begin
+        if (crc_fail_time[lane][m] < read_time - 300.0 * period_ns) begin
+          sure++;
+        end else if (crc_fail_time[lane][m] <= read_time) begin
+          maybe++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit crc_failed_since(int lane, real since);
+    foreach (crc_fail_time[lane][m]) begin
+      if (crc_fail_time[lane][m] >= since) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int first_broken_pattern(int lane);
+    foreach (broken_pattern[lane][m]) begin
+      if (m >= case_info[6]) begin
+        return m;
+      end
+    end
+    return -10;
+  endfunction
+
+  function automatic bit header_errors_while_locked(int lane);
+    foreach (invalid_header_blocks[lane][k]) begin
+      if (invalid_header_blocks[lane][k] >= case_info[6] * BLOCKS_PER_MULTIBLOCK) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the errors case carries its own faults: invalid headers below the unlock
+  // threshold, flipped payload bits, and a broken end-of-multiblock pattern
+  // on some lanes, which then lose lock and rejoin. The bench adds two CRC
+  // errors on a quiet lane, by inverting the sync bit of CRC bit 11, to
+  // drive the interrupt.
+  task automatic run_link_errors();
+    int crc_lane;
+    int gap [LANES];
+    int first_m;
+    int sure;
+    int maybe;
+    int header_lanes;
+    int gap_lanes;
+    int target [LANES];
+    logic [31:0] data;
+    logic [31:0] status;
+    real cleared;
+    real limit;
+    bit rejoined;
+
+    crc_lane = -1;
+    header_lanes = 0;
+    gap_lanes = 0;
+    for (int n = 0; n < LANES; n++) begin
+      gap[n] = first_broken_pattern(n);
+      allow_restart[n] = lane_used[n] && gap[n] >= 0;
+      gap_lanes += lane_used[n] && gap[n] >= 0;
+      header_lanes += lane_used[n] && header_errors_while_locked(n);
+      if (lane_used[n] && gap[n] < 0 && crc_lane < 0) begin
+        crc_lane = n;
+      end
+    end
+    if (gap_lanes == 0 || header_lanes == 0 || crc_lane < 0) begin
+      error($sformatf("the case must break lock on some lanes and not others, and hold sync-header errors (%0d, %0d)",
+                      gap_lanes, header_lanes));
+      return;
+    end
+
+    foreach (target[n]) begin
+      target[n] = 1;
+    end
+    wait_starts(target, "link_errors start");
+    baseline_latency = latency(crc_lane);
+
+    // lanes that lose lock rejoin after it
+    limit = $realtime + 8000.0 * period_ns;
+    do begin
+      @(posedge core_clk);
+      rejoined = 1'b1;
+      for (int n = 0; n < LANES; n++) begin
+        rejoined &= !allow_restart[n] || release_m[n] > gap[n] && burst_first[n] + 100 < cycle;
+      end
+    end while (!rejoined && $realtime < limit);
+    for (int n = 0; n < LANES; n++) begin
+      if (allow_restart[n] && release_m[n] <= gap[n]) begin
+        error($sformatf("carrier %0d has not rejoined after losing lock in multiblock %0d", n, gap[n]));
+      end
+      if (lane_used[n]) begin
+        check_latency(n, $sformatf("link_errors lane %0d", n));
+        allow_restart[n] = 1'b0;
+      end
+    end
+
+    first_m = lane_multiblock(crc_lane) + 2;
+    lane_write(crc_lane, LANE_EVENTS, 32'h3F);
+    lane_write(crc_lane, LANE_IRQ_ENABLE, 32'h1 << EVENT_CRC);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << crc_lane);
+    cleared = $realtime;
+    u_axi.wait_cycles(4);
+    if (irq !== 1'b0 && !crc_failed_since(crc_lane, cleared - 300.0 * period_ns)) begin
+      error("irq is high before any CRC error");
+    end
+    for (int e = 0; e < 2; e++) begin
+      sync_flip[crc_lane][(first_m + 2 * e) * BLOCKS_PER_MULTIBLOCK] = 1'b1;
+    end
+
+    wait_slot(crc_lane, lane_origin[crc_lane] + (first_m + 3) * BLOCKS_PER_MULTIBLOCK);
+    wait_ns(300.0 * period_ns);
+    if (irq !== 1'b1) begin
+      error("irq is low after a CRC error with its interrupts enabled");
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (!status[crc_lane]) begin
+      error($sformatf("IRQ_STATUS %02h lacks lane %0d after its CRC error", status[7:0], crc_lane));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    u_axi.wait_cycles(4);
+    if (irq !== 1'b0) begin
+      error("irq stays high with IRQ_ENABLE cleared");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1 << crc_lane);
+    u_axi.wait_cycles(4);
+    if (irq !== 1'b1) begin
+      error("irq stays low with IRQ_ENABLE set again");
+    end
+    lane_write(crc_lane, LANE_EVENTS, 32'h1 << EVENT_CRC);
+    cleared = $realtime;
+    u_axi.wait_cycles(8);
+    if (irq !== 1'b0 && !crc_failed_since(crc_lane, cleared - 300.0 * period_ns)) begin
+      error("irq stays high after its LANE_EVENTS bit was cleared");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after LANE_EVENTS was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    wait_bursts(1, "link_errors end");
+
+    for (int n = 0; n < LANES; n++) begin
+      logic [5:0] must_set;
+      logic [5:0] must_clear;
+
+      if (!lane_used[n]) begin
+        continue;
+      end
+      lane_read(n, CRC_ERRORS, data);
+      crc_expectation(n, gap[n], $realtime, sure, maybe);
+      if (data[15:0] < 16'(sure) || data[15:0] > 16'(sure + maybe)) begin
+        error($sformatf("lane %0d CRC_ERRORS is %0d, expected %0d to %0d", n, data[15:0], sure, sure + maybe));
+      end
+      if (n != crc_lane && sure + maybe < case_crc_errors) begin
+        error($sformatf("lane %0d: the bench finds %0d CRC errors in the case, info.hex gives %0d", n, sure + maybe,
+                        case_crc_errors));
+      end
+
+      must_set = '0;
+      must_clear = 6'b011111;
+      must_set[EVENT_SYNC_HEADER] = n != crc_lane && header_errors_while_locked(n);
+      must_clear[EVENT_SYNC_HEADER] = n != crc_lane && !header_errors_while_locked(n);
+      must_set[EVENT_CRC] = n != crc_lane && sure > 0;
+      must_clear[EVENT_CRC] = n != crc_lane && sure + maybe == 0;
+      if (gap[n] >= 0) begin
+        must_set[EVENT_LOCK_LOST] = 1'b1;
+        must_clear[EVENT_OVERFLOW] = 1'b0;
+        must_clear[EVENT_UNDERFLOW] = 1'b0;
+      end
+      expect_events(n, must_set, must_clear & ~must_set);
+
+      lane_read(n, LANE_STATUS, status);
+      if (status[1:0] != 2'b11 || !status[3]) begin
+        error($sformatf("lane %0d LANE_STATUS is %04b while running", n, status[3:0]));
+      end
+    end
+
+    // CRC_ERRORS clears on any write
+    lane_write(crc_lane, CRC_ERRORS, 32'h1234);
+    lane_read(crc_lane, CRC_ERRORS, data);
+    if (data[15:0] > 1) begin
+      error($sformatf("lane %0d CRC_ERRORS reads %0d after a write", crc_lane, data[15:0]));
+    end
+  endtask
+
+  // fault on one lane: its stream is rewound at the next boundary, so that
+  // it rejoins within the case, then the fault is forced.
+  task automatic disturb(int lane);
+    longint boundary;
+
+    allow_restart[lane] = 1'b1;
+    boundary = ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK;
+    rewind(lane, boundary);
+    wait_slot(lane, boundary);
+  endtask
+
+  // the lane runs again after its fault, with the latency of the first start
+  task automatic await_rejoin(int lane, longint settled, string what);
+    real limit;
+
+    limit = $realtime + 8000.0 * period_ns;
+    while (!(starts[lane] >= 2 && burst_last[lane] > settled + 100 && burst_first[lane] + 100 < cycle)
+           && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (!(starts[lane] >= 2 && burst_last[lane] > settled + 100)) begin
+      error($sformatf("%s: carrier %0d has not rejoined", what, lane));
+    end
+    check_latency(lane, what);
+    allow_restart[lane] = 1'b0;
+  endtask
+
+  task automatic run_buffer();
+    int early;
+    int late;
+    longint overflow_settled;
+    longint underflow_settled;
+
+    wait_all_started(1, "buffer start");
+    check_common_start("buffer start");
+    baseline_latency = latency(first_used());
+    wait_bursts(1, "buffer start");
+    for (int n = 0; n < LANES; n++) begin
+      expect_events(n, '0, 6'b011111);
+    end
+
+    early = first_used();
+    late = first_used();
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n] && skew_now[n] < skew_now[early]) begin
+        early = n;
+      end
+      if (lane_used[n] && skew_now[n] > skew_now[late]) begin
+        late = n;
+      end
+    end
+
+    // the earliest lane runs fast until its writer laps the reader, then
+    // slows back to its own skew
+    disturb(early);
+    skew_step[early] = 2.0;
+    skew_target[early] = skew_now[early] - 120.0;
+    while (skew_now[early] != skew_target[early]) begin
+      #(slot_ns());
+    end
+    skew_target[early] = skew_now[early] + 120.0;
+    while (skew_now[early] != skew_target[early]) begin
+      #(slot_ns());
+    end
+    overflow_settled = cycle;
+
+    // the latest lane's clock stops for 150 ns, then catches up
+    disturb(late);
+    skew_step[late] = 3.0;
+    hold_ns[late] = 150.0;
+    while (hold_ns[late] != 0.0) begin
+      #(1.0);
+    end
+    while (skew_now[late] != skew_target[late]) begin
+      #(slot_ns());
+    end
+    underflow_settled = cycle;
+
+    await_rejoin(early, overflow_settled, "buffer rejoin after overflow");
+    await_rejoin(late, underflow_settled, "buffer rejoin after underflow");
+    wait_bursts(1, "buffer end");
+
+    for (int n = 0; n < LANES; n++) begin
+      if (n == early) begin
+        expect_events(n, 6'b001000, 6'b000001);
+      end else if (n == late) begin
+        expect_events(n, 6'b010000, 6'b000001);
+      end else begin
+        expect_events(n, '0, 6'b011111);
+        if (lane_used[n] && starts[n] != 1) begin
+          error($sformatf("carrier %0d restarted while lanes %0d and %0d were disturbed", n, early, late));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_register_resets();
+    int probed [3] = '{0, 5, 7};
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_LANE_ENABLE, 32'hFF, "LANE_ENABLE");
+    reg_expect(REG_RELEASE_COUNT, 32'h40, "RELEASE_COUNT");
+    reg_expect(REG_ALIGN_STATUS, 32'h0, "ALIGN_STATUS");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    for (int n = 0; n < LANES; n++) begin
+      lane_expect(n, LANE_CTRL, 32'h0, "LANE_CTRL");
+      lane_expect(n, LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN");
+      lane_expect(n, TAU_INIT, 32'h0, "TAU_INIT");
+      lane_expect(n, LANE_STATUS, 32'h0, "LANE_STATUS");
+      lane_expect(n, LANE_EVENTS, 32'h0, "LANE_EVENTS");
+      lane_expect(n, LANE_IRQ_ENABLE, 32'h0, "LANE_IRQ_ENABLE");
+      lane_expect(n, CRC_ERRORS, 32'h0, "CRC_ERRORS");
+      lane_expect(n, TAU, 32'h0, "TAU");
+      lane_expect(n, SLIP_COUNT, 32'h0, "SLIP_COUNT");
+    end
+    if (irq !== 1'b0) begin
+      error("irq is not low after reset");
+    end
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_ALIGN_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_ALIGN_STATUS, 32'h0, "ALIGN_STATUS after a write");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write");
+    for (int n = 0; n < LANES; n += 3) begin
+      lane_write(n, LANE_STATUS, 32'hFFFF_FFFF);
+      lane_write(n, TAU, 32'hFFFF_FFFF);
+      lane_write(n, SLIP_COUNT, 32'hFFFF_FFFF);
+      lane_write(n, LANE_EVENTS, 32'hFFFF_FFFF);
+      lane_write(n, CRC_ERRORS, 32'hFFFF_FFFF);
+      lane_expect(n, LANE_STATUS, 32'h0, "LANE_STATUS after a write");
+      lane_expect(n, TAU, 32'h0, "TAU after a write");
+      lane_expect(n, SLIP_COUNT, 32'h0, "SLIP_COUNT after a write");
+      lane_expect(n, LANE_EVENTS, 32'h0, "LANE_EVENTS after writing ones");
+      lane_expect(n, CRC_ERRORS, 32'h0, "CRC_ERRORS after a write");
+    end
+
+    // unused bits read as zero
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    reg_write(REG_RELEASE_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_LANE_ENABLE, 32'hFF, "LANE_ENABLE written with ones");
+    reg_expect(REG_RELEASE_COUNT, 32'hFF, "RELEASE_COUNT written with ones");
+    reg_expect(REG_IRQ_ENABLE, 32'hFF, "IRQ_ENABLE written with ones");
+    if (irq !== 1'b0) begin
+      error("irq is high with every interrupt enabled and no event");
+    end
+    foreach (probed[i]) begin
+      int n;
+
+      n = probed[i];
+      lane_write(n, LANE_CTRL, 32'hFFFF_FFFF);
+      lane_write(n, LOOP_GAIN, 32'hFFFF_FFFF);
+      lane_write(n, TAU_INIT, 32'hFFFF_FFFF);
+      lane_write(n, LANE_IRQ_ENABLE, 32'hFFFF_FFFF);
+      lane_write(n, COEF_BASE + 16'(4 * n), 32'hFFFF_FFFF);
+      lane_expect(n, LANE_CTRL, 32'h1, "LANE_CTRL written with ones");
+      lane_expect(n, LOOP_GAIN, 32'h1F1F, "LOOP_GAIN written with ones");
+      lane_expect(n, TAU_INIT, 32'h3FFFF, "TAU_INIT written with ones");
+      lane_expect(n, LANE_IRQ_ENABLE, 32'h3F, "LANE_IRQ_ENABLE written with ones");
+      lane_expect(n, COEF_BASE + 16'(4 * n), 32'hFFFF, "COEF written with ones");
+      lane_write(n, LANE_CTRL, 32'h0);
+      lane_write(n, LOOP_GAIN, LOOP_GAIN_RESET);
+      lane_write(n, TAU_INIT, 32'h0);
+      lane_write(n, LANE_IRQ_ENABLE, 32'h0);
+      lane_expect(n, LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN");
+    end
+
+    // every write updates the whole register
+    begin
+      logic [1:0] response;
+
+      axi_write(REG_LANE_ENABLE, 32'h0000_00A5, response, 4'h0);
+      reg_expect(REG_LANE_ENABLE, 32'hA5, "LANE_ENABLE written with no strobes");
+      axi_write(REG_RELEASE_COUNT, 32'h0000_0040, response, 4'h2);
+      reg_expect(REG_RELEASE_COUNT, 32'h40, "RELEASE_COUNT written with one strobe");
+    end
+    reg_write(REG_LANE_ENABLE, 32'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // writes outside the map must not reach a register that a partial
+  // address decode would alias them to
+  task automatic check_unmapped();
+    logic [15:0] unmapped [] = '{16'h0018, 16'h00FC, 16'h0100, 16'h0104, 16'h0108, 16'h0114, 16'h0FFC, 16'h1024,
+                                 16'h10FC, 16'h1100, 16'h1104, 16'h11FC, 16'h1600, 16'h1FFC, 16'h9000, 16'hA004,
+                                 16'hFFFC};
+    logic [31:0] data;
+    logic [1:0] response;
+
+    lane_write(0, COEF_BASE, 32'h1234);
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, response);
+      if (response !== OKAY || data !== 32'h0) begin
+        error($sformatf("read of unmapped %04h: %08h with response %b", unmapped[i], data, response));
+      end
+      axi_write(unmapped[i], 32'h0000_0011, response);
+      if (response !== OKAY) begin
+        error($sformatf("write to unmapped %04h: response %b", unmapped[i], response));
+      end
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after writes outside the map");
+    reg_expect(REG_LANE_ENABLE, 32'hFF, "LANE_ENABLE after writes outside the map");
+    reg_expect(REG_RELEASE_COUNT, 32'h40, "RELEASE_COUNT after writes outside the map");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes outside the map");
+    lane_expect(0, LANE_CTRL, 32'h0, "LANE_CTRL after writes outside the map");
+    lane_expect(0, LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after writes outside the map");
+    lane_expect(0, COEF_BASE, 32'h1234, "COEF[0] after writes outside the map");
+    lane_expect(1, LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after writes outside the map");
+    lane_expect(7, LANE_CTRL, 32'h0, "LANE_CTRL after writes outside the map");
+  endtask
+
+  task automatic check_handshakes();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+
+    axi_write_split(REG_IRQ_ENABLE, 32'h11, 3, response);
+    reg_expect(REG_IRQ_ENABLE, 32'h11, "IRQ_ENABLE after address-first write");
+    axi_write_split(REG_IRQ_ENABLE, 32'h22, -3, response);
+    reg_expect(REG_IRQ_ENABLE, 32'h22, "IRQ_ENABLE after data-first write");
+    axi_write_held(REG_IRQ_ENABLE, 32'h33, 5, REG_IRQ_ENABLE, response, data, read_response);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h33) begin
+      error($sformatf("held write response: %b, then read %08h with %b", response, data, read_response));
+    end
+
+    // read and write of one register offered together
+    axi_write_and_read(REG_IRQ_ENABLE, 32'h44, REG_IRQ_ENABLE, response, data, read_response);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h44) begin
+      error($sformatf("write and read of IRQ_ENABLE together: read %08h, responses %b %b", data, response, read_response));
+    end
+    axi_write_and_read(lane_address(6, LANE_IRQ_ENABLE), 32'h15, lane_address(6, LANE_IRQ_ENABLE), response, data,
+                         read_response);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h15) begin
+      error($sformatf("write and read of lane 6 LANE_IRQ_ENABLE together: read %08h, responses %b %b", data, response,
+                      read_response));
+    end
+    axi_write_and_read(REG_IRQ_ENABLE, 32'h0, lane_address(6, LANE_IRQ_ENABLE), response, data, read_response);
+    lane_write(6, LANE_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+  endtask
+
+  // coefficients written while running. Blocks whose inverse pass starts
+  // after the last write response, at most 262 cycles before their burst,
+  // use only the new values, so all-zero coefficients give zero samples.
+  task automatic check_coefficient_update(int lane);
+    longint written;
+
+    skip_from[lane] = cycle;
+    skip_until[lane] = 64'h7fff_ffff_ffff_ffff;
+    for (int k = 0; k < 128; k++) begin
+      lane_write(lane, COEF_BASE + 16'(4 * k), 32'h0);
+    end
+    written = cycle;
+    skip_until[lane] = written + 263;
+    zero_from[lane] = written + 263;
+    zero_until[lane] = 64'h7fff_ffff_ffff_ffff;
+
+    // the input no longer matters, so the stream is rewound to last the run
+    rewind(lane, ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK);
+    wait_cycle(written + 263 + 2 * 384 + 100);
+    if (zero_bursts[lane] < 2) begin
+      error($sformatf("lane %0d: %0d bursts checked with zero coefficients", lane, zero_bursts[lane]));
+    end
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    int lane;
+    int target [LANES];
+
+    wait_all_started(1, "axi start");
+    baseline_latency = latency(first_used());
+    reg_read(REG_ALIGN_STATUS, data);
+    if (data[31:8] != {16'h0001, used_mask()}) begin
+      error($sformatf("ALIGN_STATUS reads %08h while lanes %08b run", data, used_mask()));
+    end
+
+    // lane in reset answers SLVERR and keeps its registers
+    lane = 5;
+    allow_restart[lane] = 1'b1;
+    rx_rst_n[lane] = 1'b0;
+    wait_ns(100.0 * period_ns);
+    axi_read(lane_address(lane, LOOP_GAIN), data, response);
+    if (response !== SLVERR || data !== 32'h0) begin
+      error($sformatf("lane %0d in reset: LOOP_GAIN reads %08h with response %b", lane, data, response));
+    end
+    axi_write(lane_address(lane, LOOP_GAIN), 32'h0505, response);
+    if (response !== SLVERR) begin
+      error($sformatf("lane %0d in reset: LOOP_GAIN write gives response %b", lane, response));
+    end
+    axi_write(lane_address(lane, COEF_BASE + 16'h00C), 32'h0505, response);
+    if (response !== SLVERR) begin
+      error($sformatf("lane %0d in reset: COEF write gives response %b", lane, response));
+    end
+    axi_read(lane_address(lane, COEF_BASE + 16'h00C), data, response);
+    if (response !== SLVERR || data !== 32'h0) begin
+      error($sformatf("lane %0d in reset: COEF[3] reads %08h with response %b", lane, data, response));
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID while a lane is in reset");
+    rewind(lane, ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK);
+    rx_rst_n[lane] = 1'b1;
+    lane_expect(lane, LOOP_GAIN, lane_settings[lane][1], "LOOP_GAIN after writes in reset");
+    lane_expect(lane, COEF_BASE + 16'h00C, coefficients[lane][3], "COEF[3] after writes in reset");
+    for (int n = 0; n < LANES; n++) begin
+      target[n] = n == lane ? 2 : 0;
+    end
+    wait_starts(target, "axi rejoin");
+    check_latency(lane, "axi rejoin after rx reset");
+    allow_restart[lane] = 1'b0;
+    wait_bursts(1, "axi rejoin");
+    expect_events(lane, '0, 6'b011101);
+
+    check_coefficient_update(0);
+  endtask
+
+  initial begin
+    core_rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    sysref = 1'b0;
+    foreach (rx_rst_n[n]) begin
+      rx_rst_n[n] = 1'b0;
+    end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    read_case();
+    power_on();
+    if (test == "axi") begin
+      check_register_resets();
+      check_unmapped();
+      check_handshakes();
+    end
+    bring_up(test == "align" || test == "buffer" ? 100.0 : 60.0);
+
+    case (test)
+      "workload": run_workload();
+      "impulse": run_impulse();
+      "timing": run_timing();
+      "align": run_align();
+      "reset_core": run_reset_core();
+      "reset_rx": run_reset_rx();
+      "reset_axi": run_reset_axi();
+      "link_errors": run_link_errors();
+      "buffer": run_buffer();
+      "axi": run_axi();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

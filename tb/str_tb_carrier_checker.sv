@@ -1,0 +1,215 @@
+module str_tb_carrier_checker #(
+  parameter int LANE = 0
+) (
+  input logic        core_clk,
+  input logic        car_valid,
+  input logic        car_sym,
+  input logic [15:0] car_i,
+  input logic [15:0] car_q
+);
+
+  import str_tb_pkg::*;
+
+  typedef enum int {COMPARE, SKIP, ZERO} burst_mode_t;
+
+  logic [31:0] expected [int][$];
+  int candidates [$];
+  bit in_burst;
+  int burst_length;
+  longint burst_start;
+  burst_mode_t burst_mode;
+  int sample;
+  int sym_errors;
+  bit past_end;
+
+  function automatic bit load_expected(int multiblock);
+    string name;
+    int fd;
+    logic [31:0] word;
+
+    if (expected.exists(multiblock)) begin
+      return 1'b1;
+    end
+    if (multiblock < case_first_m || multiblock > case_last_m) begin
+      return 1'b0;
+    end
+    name = $sformatf("%s/exp_lane%0d_m%0d.hex", case_path, file_lane(LANE), multiblock);
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", name));
+      return 1'b0;
+    end
+    expected[multiblock] = {};
+    while ($fscanf(fd, "%h\n", word) == 1) begin
+      expected[multiblock].push_back(word);
+    end
+    $fclose(fd);
+    if (expected[multiblock].size() < case_samples) begin
+      error($sformatf("%s holds %0d samples, info.hex gives %0d", name, expected[multiblock].size(), case_samples));
+    end
+    return 1'b1;
+  endfunction
+
+  // the release multiblock must lie a plausible latency before the first output
+  function automatic void begin_start();
+    real earliest;
+    real latest;
+
+    if (starts[LANE] > 0 && !allow_restart[LANE]) begin
+      error($sformatf("carrier %0d started again at cycle %0d, although nothing allowed it to stop", LANE, cycle));
+    end
+    starts[LANE]++;
+    first_cycle[LANE] = cycle;
+    first_time[LANE] = $realtime;
+    release_m[LANE] = -1;
+    lost[LANE] = 1'b0;
+    samples_seen[LANE] = 0;
+    bursts[LANE] = 0;
+    sample = 0;
+    past_end = 1'b0;
+
+    candidates.delete();
+    earliest = $realtime - 4000.0 * period_ns;
+    latest = $realtime - 400.0 * period_ns;
+    for (int m = case_first_m; m <= case_last_m; m++) begin
+      if (lane_case_time(LANE, m) >= earliest && lane_case_time(LANE, m) <= latest && load_expected(m)) begin
+        candidates.push_back(m);
+      end
+    end
+    if (candidates.size() == 0) begin
+      error($sformatf("carrier %0d started at cycle %0d, and the case has no expected data for a multiblock released 400 to 4000 cycles earlier",
+                      LANE, cycle));
+      lost[LANE] = 1'b1;
+    end
+  endfunction
+
+  function automatic burst_mode_t mode_at(longint start);
+    if (start >= skip_from[LANE] && start < skip_until[LANE]) begin
+      return SKIP;
+    end
+    if (start >= zero_from[LANE] && start < zero_until[LANE]) begin
+      return ZERO;
+    end
+    return COMPARE;
+  endfunction
+
+  function automatic void begin_burst();
+    longint spacing;
+
+    spacing = cycle - burst_start;
+    if (starts[LANE] == 0 || spacing > RESTART_GAP) begin
+      begin_start();
+    end else if (spacing == 380) begin
+      slips_95[LANE]++;
+    end else if (spacing == 388) begin
+      slips_97[LANE]++;
+    end else if (spacing != 384) begin
+      error($sformatf("carrier %0d: bursts start %0d cycles apart, not 380, 384 or 388", LANE, spacing));
+    end
+
+    if (bursts[LANE] == 0) begin
+      burst_first[LANE] = cycle;
+    end
+    bursts[LANE]++;
+    burst_last[LANE] = cycle;
+    burst_start = cycle;
+    burst_length = 0;
+    burst_mode = mode_at(cycle);
+    if (burst_mode == ZERO) begin
+      zero_bursts[LANE]++;
+    end
+  endfunction
+
+  function automatic void compare_sample(logic [31:0] word);
+    int kept [$];
+
+    if (sample >= case_samples && burst_mode == COMPARE) begin
+      if (!past_end) begin
+        error($sformatf("carrier %0d ran past the %0d expected samples of the case", LANE, case_samples));
+        past_end = 1'b1;
+      end
+      return;
+    end
+
+    case (burst_mode)
+      SKIP: begin
+      end
+      ZERO: begin
+        if (word != 32'h0) begin
+          mismatches[LANE]++;
+          error($sformatf("carrier %0d sample %0d is %08h, expected 0 after zero coefficients", LANE, sample, word));
+        end
+      end
+      default: begin
+        foreach (candidates[n]) begin
+          if (sample < expected[candidates[n]].size() && expected[candidates[n]][sample] == word) begin
+            kept.push_back(candidates[n]);
+          end
+        end
+        if (kept.size() == 0 && allow_restart[LANE]) begin
+          note($sformatf("carrier %0d sample %0d differs while a restart is allowed; its next start is checked", LANE,
+                         sample));
+          lost[LANE] = 1'b1;
+        end else if (kept.size() == 0) begin
+          mismatches[LANE]++;
+          error($sformatf("carrier %0d sample %0d (cycle %0d) is %08h, expected %08h for a release at multiblock %0d (%0d candidates)",
+                          LANE, sample, cycle, word, expected[candidates[0]][sample], candidates[0], candidates.size()));
+          lost[LANE] = 1'b1;
+        end
+        candidates = kept;
+        if (candidates.size() == 1 && sample >= 15 && bursts[LANE] == 1) begin
+          release_m[LANE] = candidates[0];
+        end
+      end
+    endcase
+  endfunction
+
+  // a lane that the run leaves disabled must stay silent
+  always @(posedge core_clk) begin
+    if (checking && !lane_used[LANE]) begin
+      if (car_valid !== 1'b0 && !allow_restart[LANE]) begin
+        error($sformatf("carrier %0d is not enabled, but car%0d_valid is %b", LANE, LANE, car_valid));
+      end
+    end else if (checking) begin
+      if ($isunknown(car_valid)) begin
+        error($sformatf("car%0d_valid is unknown", LANE));
+      end else if (car_valid) begin
+        if (!in_burst) begin
+          begin_burst();
+        end
+        in_burst = 1'b1;
+        burst_length++;
+        if (burst_length == SAMPLES_PER_BLOCK + 1) begin
+          error($sformatf("carrier %0d: a burst is longer than %0d samples", LANE, SAMPLES_PER_BLOCK));
+        end
+
+        if ($isunknown({car_sym, car_i, car_q})) begin
+          error($sformatf("carrier %0d sample %0d has unknown bits while valid", LANE, sample));
+          lost[LANE] = 1'b1;
+        end else if (!lost[LANE]) begin
+          compare_sample({car_i, car_q});
+        end
+        if (car_sym !== (sample % 2 == 0)) begin
+          sym_errors++;
+          if (sym_errors <= 4) begin
+            error($sformatf("carrier %0d sample %0d: car_sym is %b", LANE, sample, car_sym));
+          end
+        end
+        sample++;
+        samples_seen[LANE]++;
+      end else if (in_burst) begin
+        in_burst = 1'b0;
+        if (burst_length < SAMPLES_PER_BLOCK && !allow_restart[LANE]) begin
+          error($sformatf("carrier %0d: a burst ended after %0d samples", LANE, burst_length));
+        end
+        if (bursts[LANE] == 1 && !lost[LANE]) begin
+          release_m[LANE] = candidates.size() == 1 ? candidates[0] : -1;
+          if (candidates.size() > 1) begin
+            note($sformatf("carrier %0d: the first burst matches %0d release multiblocks, from %0d", LANE, candidates.size(), candidates[0]));
+          end
+        end
+      end
+    end
+  end
+
+endmodule
