@@ -242,9 +242,9 @@ open.
      - word address in the lane window
    * - ``cfg_wdata``
      - in
-     - 32
+     - 18
      - core_clk
-     - write data
+     - write data, bits 17:0 of the register
    * - ``cfg_rdata``
      - out
      - 18
@@ -272,9 +272,9 @@ open.
      - overlap RAM enables, active high
    * - ``ovl_wdata``, ``ovl_rdata``
      - out, in
-     - 64 each
+     - 48 each
      - core_clk
-     - overlap RAM data
+     - overlap RAM data, bits 47:0 of the macro
    * - ``dly_waddr``, ``dly_raddr``
      - out
      - 6 each

@@ -142,8 +142,8 @@ the first synthesis reports counts.
      - core_clk
      - registered stages of ``core_rst``, ``release``, the configuration
        bus and status between the middle of the block and each lane
-     - 4,000
-     - 640
+     - 3,750
+     - 600
    * - Alignment
      - core_clk
      - SYSREF capture, local multiblock counter, release pulses
@@ -162,9 +162,9 @@ the first synthesis reports counts.
      - 160
    * - SRAM ties
      - 
-     - one tie cell for each of the 2,496 write-mask and unused data pins
-     - 2,500
-     - 400
+     - one tie cell for each of the 2,752 write-mask and unused data pins
+     - 2,750
+     - 440
    * - Clock tree and repair
      - 
      - clock buffers, hold and slew repair
@@ -211,8 +211,8 @@ estimates and carry a 10% derate.
      - Orientation
    * - ``ovl``
      - 128x64
-     - 256-sample circular input buffer, two samples a word
-     - 64
+     - 256-sample circular input buffer, two 12-bit complex samples a word
+     - 48
      - MY
    * - ``dly``
      - 64x64
@@ -229,6 +229,12 @@ estimates and carry a 10% derate.
      - inverse output, two banks, two complex samples a word
      - 48
      - R0
+
+The overlap RAM keeps only the engine input x = s >>> 4 of each I and Q
+(see "Signal processing"), and the shift is applied when the word is
+written. Released sample n is stored in word (n / 2) mod 128, an even
+sample in bits 23:0 and an odd one in bits 47:24, each with I in its low
+12 bits and Q above it.
 
 The output RAM keeps 12 bits of I and of Q for each sample, and the
 carrier output register sign-extends them to 16 bits.
@@ -835,21 +841,21 @@ second track (0.096 um).
      - 795
      - 92
    * - partition south
-     - lane input 68, ``ovl`` 144, ``dly`` 62, ``spc`` 112, ``out`` 112,
+     - lane input 68, ``ovl`` 112, ``dly`` 62, ``spc`` 112, ``out`` 112,
        carrier output 34
-     - 532
+     - 500
      - 89.4
-     - 51
+     - 48
    * - partition west
      - ``core_clk``, ``core_rst``, ``release``, ``lane_ready``,
-       configuration bus 61, ``irq_lane``, ``test_mode``, ``scan_en``,
+       configuration bus 47, ``irq_lane``, ``test_mode``, ``scan_en``,
        scan 16
-     - 84
+     - 70
      - 89.4
-     - 8.1
+     - 6.7
 
 A lane's 102 block pins take 9.8 um of its 99.4 um pitch. On the
-partition the ``ovl`` and ``dly`` groups (206 pins, 19.8 um) and the
+partition the ``ovl`` and ``dly`` groups (174 pins, 16.7 um) and the
 ``spc`` and ``out`` groups (224 pins, 21.5 um) each lie above their
 26.7 um macro pair.
 

@@ -132,7 +132,7 @@ module diopside_str (
   logic [7:0]       cfg_valid;
   logic             cfg_write_q;
   logic [7:0]       cfg_addr_q;
-  logic [31:0]      cfg_wdata_q;
+  logic [17:0]      cfg_wdata_q;
   logic [17:0]      result_rdata;
   logic             result_busy;
   logic [7:0]       status_ready;
@@ -150,7 +150,7 @@ module diopside_str (
   logic [7:0]       lane_cfg_valid;
   logic [7:0]       lane_cfg_write;
   logic [7:0][7:0]  lane_cfg_addr;
-  logic [7:0][31:0] lane_cfg_wdata;
+  logic [7:0][17:0] lane_cfg_wdata;
   logic [7:0][17:0] lane_cfg_rdata;
   logic [7:0]       lane_cfg_busy;
   logic [7:0]       lane_ready;
@@ -158,10 +158,10 @@ module diopside_str (
 
   logic [7:0][6:0]  ovl_waddr;
   logic [7:0]       ovl_wen;
-  logic [7:0][63:0] ovl_wdata;
+  logic [7:0][47:0] ovl_wdata;
   logic [7:0][6:0]  ovl_raddr;
   logic [7:0]       ovl_ren;
-  logic [7:0][63:0] ovl_rdata;
+  logic [7:0][47:0] ovl_rdata;
   logic [7:0][5:0]  dly_waddr;
   logic [7:0]       dly_wen;
   logic [7:0][23:0] dly_wdata;
@@ -398,7 +398,9 @@ module diopside_str (
     .scan_out   (scan_link[0])
   );
 
-  str_ram_128x64 u_ovl0 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl0 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[0]),
     .wen   (ovl_wen[0]),
@@ -518,7 +520,9 @@ module diopside_str (
     .scan_out   (scan_link[1])
   );
 
-  str_ram_128x64 u_ovl1 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl1 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[1]),
     .wen   (ovl_wen[1]),
@@ -638,7 +642,9 @@ module diopside_str (
     .scan_out   (scan_link[2])
   );
 
-  str_ram_128x64 u_ovl2 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl2 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[2]),
     .wen   (ovl_wen[2]),
@@ -758,7 +764,9 @@ module diopside_str (
     .scan_out   (scan_link[3])
   );
 
-  str_ram_128x64 u_ovl3 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl3 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[3]),
     .wen   (ovl_wen[3]),
@@ -878,7 +886,9 @@ module diopside_str (
     .scan_out   (scan_link[4])
   );
 
-  str_ram_128x64 u_ovl4 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl4 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[4]),
     .wen   (ovl_wen[4]),
@@ -998,7 +1008,9 @@ module diopside_str (
     .scan_out   (scan_link[5])
   );
 
-  str_ram_128x64 u_ovl5 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl5 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[5]),
     .wen   (ovl_wen[5]),
@@ -1118,7 +1130,9 @@ module diopside_str (
     .scan_out   (scan_link[6])
   );
 
-  str_ram_128x64 u_ovl6 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl6 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[6]),
     .wen   (ovl_wen[6]),
@@ -1238,7 +1252,9 @@ module diopside_str (
     .scan_out   (scan_out)
   );
 
-  str_ram_128x64 u_ovl7 (
+  str_ram_128x64 #(
+    .WIDTH (48)
+  ) u_ovl7 (
     .clk   (core_clk_root),
     .waddr (ovl_waddr[7]),
     .wen   (ovl_wen[7]),

@@ -8,11 +8,14 @@ module str_cfg_bridge (
   input  logic [2:0]       cfg_lane,
   input  logic             cfg_write,
   input  logic [7:0]       cfg_addr,
+  // no lane register is wider than 18 bits, so the upper write bits stop here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]       lane_cfg_valid,
   output logic             lane_cfg_write,
   output logic [7:0]       lane_cfg_addr,
-  output logic [31:0]      lane_cfg_wdata,
+  output logic [17:0]      lane_cfg_wdata,
 
   input  logic [7:0][17:0] lane_cfg_rdata,
   input  logic [7:0]       lane_cfg_busy,
@@ -62,7 +65,7 @@ module str_cfg_bridge (
     lane_select <= 8'b1 << cfg_lane;
     lane_cfg_write <= cfg_write;
     lane_cfg_addr <= cfg_addr;
-    lane_cfg_wdata <= cfg_wdata;
+    lane_cfg_wdata <= cfg_wdata[17:0];
   end
 
   always_comb begin

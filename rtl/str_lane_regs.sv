@@ -6,7 +6,7 @@ module str_lane_regs (
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
-  input  logic [31:0] cfg_wdata,
+  input  logic [17:0] cfg_wdata,
   output logic [17:0] cfg_rdata,
   output logic        cfg_busy,
   output logic        irq_lane,
@@ -52,7 +52,7 @@ module str_lane_regs (
     request_q <= cfg_valid;
     write_q <= cfg_write;
     address_q <= cfg_addr;
-    wdata_q <= cfg_wdata[17:0];
+    wdata_q <= cfg_wdata;
   end
 
   always_ff @(posedge clk) begin

@@ -6,13 +6,13 @@ module str_lane_stage (
   input  logic        cfg_valid_in,
   input  logic        cfg_write_in,
   input  logic [7:0]  cfg_addr_in,
-  input  logic [31:0] cfg_wdata_in,
+  input  logic [17:0] cfg_wdata_in,
   output logic        core_rst_out,
   output logic        release_out,
   output logic        cfg_valid_out,
   output logic        cfg_write_out,
   output logic [7:0]  cfg_addr_out,
-  output logic [31:0] cfg_wdata_out,
+  output logic [17:0] cfg_wdata_out,
 
   input  logic        lane_ready_in,
   input  logic        irq_lane_in,
@@ -28,8 +28,8 @@ module str_lane_stage (
   // west edge, so no hop between the middle of the band and lane 0 or 7 exceeds 300 um.
   // no reset here: core_rst itself travels through these stages, and the central strobes
   // they carry are already held low by it.
-  logic [43:0] toward_lane_first;
-  logic [43:0] toward_lane_second;
+  logic [29:0] toward_lane_first;
+  logic [29:0] toward_lane_second;
   logic [20:0] from_lane_first;
   logic [20:0] from_lane_second;
 

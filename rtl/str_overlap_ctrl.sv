@@ -2,15 +2,18 @@ module str_overlap_ctrl (
   input  logic        clk,
   input  logic        rst,
   input  logic        entry_valid,
+  // only x = s >>> 4 of each I and Q is stored, so the low four bits of each are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] entry_samples,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        slip_request,
   input  logic        slip_late,
   output logic [6:0]  ovl_waddr,
   output logic        ovl_wen,
-  output logic [63:0] ovl_wdata,
+  output logic [47:0] ovl_wdata,
   output logic [6:0]  ovl_raddr,
   output logic        ovl_ren,
-  input  logic [63:0] ovl_rdata,
+  input  logic [47:0] ovl_rdata,
   output logic        fwd_valid,
   output logic        fwd_first,
   output logic [11:0] fwd_i,
@@ -22,7 +25,7 @@ module str_overlap_ctrl (
 
   // ram write, one entry a word
   always_ff @(posedge clk) begin
-    ovl_wdata <= entry_samples;
+    ovl_wdata <= {entry_samples[63:52], entry_samples[47:36], entry_samples[31:20], entry_samples[15:4]};
     if (rst) begin
       ovl_wen <= 1'b0;
       ovl_waddr <= '0;
@@ -94,7 +97,7 @@ module str_overlap_ctrl (
     end
   end
 
-  // address, then macro read, then capture of the upper 12 bits, then sample out
+  // address, then macro read, then capture, then sample out
   logic [2:0] tag_valid;
   logic [2:0] tag_first;
   logic [2:0] tag_half;
@@ -116,7 +119,7 @@ module str_overlap_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    ovl_rdata_q <= {ovl_rdata[63:52], ovl_rdata[47:36], ovl_rdata[31:20], ovl_rdata[15:4]};
+    ovl_rdata_q <= ovl_rdata;
   end
 
   always_ff @(posedge clk) begin
