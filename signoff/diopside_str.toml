@@ -52,4 +52,4 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "str_lane"
 lef = "build/str_lane/abstract/str_lane.lef"
-lib = { slow = "build/str_lane/abstract/str_lane_slow.lib", fast = "build/str_lane/abstract/str_lane_fast.lib" }
+lib = { slow = "build/str_lane/abstract/str_lane_slow.lib", typical = "build/str_lane/abstract/str_lane_typical.lib", fast = "build/str_lane/abstract/str_lane_fast.lib" }

@@ -1,0 +1,120 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := $(CURDIR)/build
+RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# abc hangs under a long temporary path
+export TMPDIR := /tmp
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+
+# a script of our own in the flow's environment. The flow pipes its output
+# through tee, so a check's verdict is read back from its log.
+run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+LOGS = $(BUILD)/$(1)/logs/asap7/$(1)/base
+
+# the netlist of one stage's database, for checks that read Verilog
+netlist = cd $(call RESULTS,$(1)) && { [ $(2).v -nt $(2).odb ] || \
+	ODB_FILE=$(2).odb VERILOG_FILE=$(2).v openroad -exit -no_init -threads 1 \
+	$(FLOW_HOME)/scripts/write_verilog.tcl > /dev/null; }
+
+.PHONY: all ci str_lane-synth str_lane-floorplan str_lane-place str_lane-report \
+	abstract diopside_str-synth diopside_str-floorplan diopside_str-place \
+	diopside_str-report ci-flow check-placed check-floorplan \
+	clean-str_lane clean-diopside_str
+
+all: diopside_str-place
+
+ci:
+	bash scripts/ci.sh
+
+$(BUILD)/%/flow.sdc:
+	mkdir -p $(@D)
+	echo "source $(CURDIR)/constraints/$*/flow.sdc" > $@
+
+# synthesis does not read the constraints, so an edit to them reruns the flow
+# from the step that first reads them rather than from yosys.
+constraints-changed = stamp=$(call RESULTS,$(1))/1_2_yosys.sdc; \
+	if [ -f $$stamp ] && [ -n "$$(find constraints/$(1) -newer $$stamp)" ]; then touch $$stamp; fi
+
+# partition
+str_lane-synth: | $(BUILD)/str_lane/flow.sdc
+	$(call constraints-changed,str_lane)
+	$(call orfs,str_lane) synth
+
+str_lane-floorplan: str_lane-synth
+	$(call orfs,str_lane) floorplan
+
+str_lane-place: str_lane-floorplan
+	$(call orfs,str_lane) place
+
+str_lane-report: str_lane-place
+	$(call run,str_lane,flow/common/report_timing.tcl,3_report_timing) STAGE=3_place
+
+# one corner a session, or every view gets the slow clock-to-output. The
+# views are files, so the top is rebuilt only when the partition changes.
+ABSTRACT = $(BUILD)/str_lane/abstract
+abstract: str_lane-place
+	$(MAKE) --no-print-directory $(ABSTRACT)/str_lane.lef
+
+$(ABSTRACT)/str_lane.lef: $(call RESULTS,str_lane)/3_place.odb flow/common/abstract.tcl
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_slow) \
+		STAGE=3_place CORNERS=slow ABSTRACT_DIR=$(ABSTRACT)
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_fast) \
+		STAGE=3_place CORNERS=fast ABSTRACT_DIR=$(ABSTRACT)
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_typical) \
+		STAGE=3_place CORNERS=typical ABSTRACT_DIR=$(ABSTRACT)
+	grep -q '^\[INFO FLW-0906\] Abstract of 3_place at fast' $(call LOGS,str_lane)/abstract_fast.log
+	grep -q '^\[INFO FLW-0906\] Abstract of 3_place at typical' $(call LOGS,str_lane)/abstract_typical.log
+
+# top
+diopside_str-synth: abstract | $(BUILD)/diopside_str/flow.sdc
+	$(call constraints-changed,diopside_str)
+	$(call orfs,diopside_str) synth
+	$(call netlist,diopside_str,1_synth)
+
+diopside_str-floorplan: diopside_str-synth
+	$(call orfs,diopside_str) floorplan
+
+diopside_str-place: diopside_str-floorplan
+	$(call orfs,diopside_str) place
+
+diopside_str-report: diopside_str-place
+	$(call run,diopside_str,flow/common/report_timing.tcl,3_report_timing) STAGE=3_place
+
+# continuous integration: the partition through global placement
+ci-flow: | $(BUILD)/str_lane/flow.sdc
+	$(call constraints-changed,str_lane)
+	$(call orfs,str_lane) 3_3_place_gp
+	$(MAKE) --no-print-directory check-placed check-floorplan LEVEL=str_lane DB=3_3_place_gp.odb
+
+LEVEL ?= str_lane
+DB ?= 3_place.odb
+check-placed:
+	$(call run,$(LEVEL),scripts/check_placed.tcl,check_placed) DB=$(DB)
+	grep -q '^check_placed: passed' $(call LOGS,$(LEVEL))/check_placed.log
+
+check-floorplan:
+	$(call run,$(LEVEL),scripts/check_floorplan.tcl,check_floorplan) DB=$(DB)
+	grep -q '^check_floorplan: passed' $(call LOGS,$(LEVEL))/check_floorplan.log
+
+clean-str_lane:
+	rm -rf $(BUILD)/str_lane/results $(BUILD)/str_lane/logs \
+		$(BUILD)/str_lane/objects $(BUILD)/str_lane/reports $(ABSTRACT)
+
+clean-diopside_str:
+	rm -rf $(BUILD)/diopside_str/results $(BUILD)/diopside_str/logs \
+		$(BUILD)/diopside_str/objects $(BUILD)/diopside_str/reports
+
+# every check that runs at a landing; the closing line counts them
+ci:
+	scripts/ci.sh
+.PHONY: ci

@@ -1,0 +1,46 @@
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+export PLATFORM = asap7
+
+# design
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64
+SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ORFS copies the SDC into its results, where relative sources break, so the
+# flow reads a one-line file in the build that sources the committed one
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 16384
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+# typical, for the partition's third timing view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
+
+# floorplan
+export PLACE_UTILIZATION = 58
+export UTILIZATION_TOLERANCE = 4
+export SCAN_TCL = $(FLOW_COMMON)/scan.tcl
+export FLOW_GEOMETRY_TCL = $(FLOW_COMMON)/geometry.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_COMMON)/connect.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,11 @@
+run,level,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,utilization_pct,minutes,record
+lane_0537,str_lane,05:37,3_place,31.6,0.0,-72.0,,,43264,6398,57.5,19.5,str_lane_place.rst
+lane_0610,str_lane,06:10,3_place,7.3,0.0,-71.8,0,,43336,6412,57.7,9.7,str_lane_place.rst
+top_modes_free,diopside_str,06:10,3_place,-2360.6,-1240851.9,-212.8,,,,,,3.6,top_abstract_modes.rst
+top_first,diopside_str,06:10,3_place,7.2,0.0,-52.4,0,,7653,961,,7.8,top_floorplan.rst
+top_lane0_channel,diopside_str,06:10,3_place,-33.5,-33.5,,,,,,,9.1,top_floorplan.rst
+top_stripes,diopside_str,06:10,3_place,110.2,0.0,-243.7,,,,,,6.2,scan_chain_ends.rst
+lane_core_ends,str_lane,06:10,3_place,11.7,0.0,-71.8,,,43334,6412,57.7,5.5,scan_chain_ends.rst
+top_core_ends,diopside_str,06:10,3_place,109.6,0.0,-6.6,,,7612,946,,6.5,scan_chain_ends.rst
+lane_0800,str_lane,08:00,3_place,28.2,0.0,-71.9,,,41501,6262,56.3,10.5,str_lane_place.rst
+top_0800,diopside_str,08:00,3_place,124.4,0.0,-7.3,,,7051,822,,8.5,top_floorplan.rst
