@@ -6,8 +6,10 @@ RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 # abc hangs under a long temporary path
 export TMPDIR := /tmp
 
-# DFFHQx4 has no scan twin, so flops must map to DFFHQN
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The scan flops are
+# left out of the platform's list so that repair can size them, because a
+# select address drives all 2,048 bits of the coefficient table.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -114,7 +116,19 @@ clean-diopside_str:
 	rm -rf $(BUILD)/diopside_str/results $(BUILD)/diopside_str/logs \
 		$(BUILD)/diopside_str/objects $(BUILD)/diopside_str/reports
 
-# every check that runs at a landing; the closing line counts them
-ci:
-	scripts/ci.sh
-.PHONY: ci
+# layout pictures of the placed levels for the README
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeregfile_128x64.lef fakeregfile_64x64.lef)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+pictures:
+	mkdir -p $(BUILD)/pictures doc/images
+	DB=$(call RESULTS,str_lane)/3_place.odb DEF=$(BUILD)/pictures/str_lane.def \
+		openroad -exit -no_init scripts/write_def.tcl
+	DB=$(call RESULTS,diopside_str)/3_place.odb DEF=$(BUILD)/pictures/diopside_str.def \
+		openroad -exit -no_init scripts/write_def.tcl
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/pictures/str_lane.def \
+		doc/images/str_lane_place.png 400 $(PLATFORM_LEFS)
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/pictures/diopside_str.def \
+		doc/images/diopside_str_place.png 1200 $(PLATFORM_LEFS) $(ABSTRACT)/str_lane.lef
+.PHONY: pictures

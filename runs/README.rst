@@ -21,4 +21,5 @@ The records:
 - ``top_abstract_modes.rst``: a partition view without modes
 - ``top_floorplan.rst``: the top's floorplan and placement
 - ``scan_chain_ends.rst``: chains that ended on receiver flops
+- ``scan_flop_sizing.rst``: scan flops that repair could not size
 - ``check_faults.rst``: each check seen failing on a bad input

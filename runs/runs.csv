@@ -9,3 +9,6 @@ lane_core_ends,str_lane,06:10,3_place,11.7,0.0,-71.8,,,43334,6412,57.7,5.5,scan_
 top_core_ends,diopside_str,06:10,3_place,109.6,0.0,-6.6,,,7612,946,,6.5,scan_chain_ends.rst
 lane_0800,str_lane,08:00,3_place,28.2,0.0,-71.9,,,41501,6262,56.3,10.5,str_lane_place.rst
 top_0800,diopside_str,08:00,3_place,124.4,0.0,-7.3,,,7051,822,,8.5,top_floorplan.rst
+lane_0817_scan_dont_use,str_lane,08:17,3_place,-13.5,-31.4,-71.9,,,,,,9.5,scan_flop_sizing.rst
+lane_0817,str_lane,08:17,3_place,-4.9,-5.1,-71.8,,,40863,6114,57.3,11.6,scan_flop_sizing.rst
+top_0817,diopside_str,08:17,3_place,109.5,0.0,-6.7,,,6559,709,,7.7,top_floorplan.rst

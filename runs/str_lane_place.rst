@@ -45,10 +45,15 @@ The second run skips the flow's own metrics reports, which took a minute and
 a half a stage. Its chains were restitched later (``scan_chain_ends.rst``),
 which moved the slack to +11.7 ps.
 
-The last build, from the RTL of about 08:00, gave 42,804 cells and 7,388
-scan flops at synthesis (6,328 um2), 41,501 cells after placement at 56.3%
-in the same 108.0 um outline, and a core_clk setup WNS of +28.2 ps on the
-same coefficient select path (15 cells). ``make ci-flow`` on a clean copy of
-the tree, with an empty build folder, passed in 9 min 43 s.
+A build from the RTL of about 08:00 gave 42,804 cells and 7,388 scan flops
+at synthesis, and +28.2 ps on the same coefficient select path (15 cells).
+``make ci-flow`` on a clean copy of the tree, with an empty build folder,
+passed in 9 min 43 s on that RTL.
+
+The last build, from the RTL of 08:17, gave 42,219 cells and 7,074 scan
+flops at synthesis (6,184.3 um2), so the outline shrank to a core of
+103.68 um and a die of 105.84 um. After placement it has 40,863 cells at
+57.3%, and core_clk misses by 4.9 ps on two endpoints
+(``scan_flop_sizing.rst``).
 
 Not run: hold repair (it belongs to the clock tree stage), routing.

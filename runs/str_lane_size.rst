@@ -37,8 +37,13 @@ The elastic buffer holds a sixth of the flip-flops. Raising ``EB_DEPTH`` to
 below 16 closes the release window, so the depth stays at 16. The planned
 size is what needs correcting: about 45,000 cells and 6,500 um2 with scan
 flops. At 58% this gives a core of 105.84 um and a partition of 108.0 um
-(against 90 um planned), and the top grows to 928.8 by 162.0 um (5.7:1)
-against 790 by 155 um.
+(against 90 um planned), and the top grows to 937.4 by 162.0 um against 790
+by 155 um. The RTL of 08:17 is a little smaller (42,219 cells, 7,074 scan
+flops, 6,184 um2), which gives a 105.84 um partition and a 920.2 by
+159.8 um die.
+
+The top's own logic is far below its plan: 3,308 cells at its first
+synthesis and 2,348 with the RTL of 08:17, against 11,000.
 
 At 0.145 um2 a cell the plan's figure of 0.16 um2 is close. The count itself
 is what grew, mostly in the transform engine and the coefficient table

@@ -72,7 +72,13 @@ their place: ``carN_i[3:0]`` and ``carN_q[3:0]``, which the partition drives
 low. The check is right to fail, and the fix belongs to the RTL or the
 constraints, not to the flow.
 
-The last build (RTL of about 08:00: 2,855 own cells, 1,275 scan flops)
-placed with a core_clk setup WNS of +124.4 ps (worst ``car3_q[7]``), the
-worst hold -7.3 ps at the fast corner (shift-mode removal on the core reset
-synchronizer), and 7,051 cells after placement.
+The build from the RTL of about 08:00 (2,855 own cells, 1,275 scan flops)
+placed with a core_clk setup WNS of +124.4 ps (worst ``car3_q[7]``).
+
+In the last build, from the RTL of 08:17, the partition is 105.84 um and
+the die 920.16 by 159.84 um (5.8:1). The top has 2,348 cells of its own at
+synthesis and 6,559 after placement, 1,023 scan flops in chains of 127 and
+128, a core_clk setup WNS of +109.5 ps (worst ``car3_q[5]``) and a worst
+hold of -6.7 ps at the fast corner (shift-mode removal on the core reset
+synchronizer, before any hold repair). No constant partition output is left
+and ``check_placed.tcl`` passes on the top.
