@@ -89,7 +89,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, the unit benches, `signoff run --only lock,design,bench,mutants`
 on both levels, the partition through global placement with its placement
 and floorplan checks, the top's synthesis, and `signoff run --early` on
-both levels. It closes with a line `N passed, N failed`.
+both levels. It closes with a line `N passed, N failed`. On a clean
+checkout of c843a52 it passed all eight checks in 23 minutes, with the
+top's mutant shortfall reported as open.
 
 | Target | What it builds |
 |---|---|
