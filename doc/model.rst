@@ -163,7 +163,9 @@ Using the cases
 The testbench writes each lane's three control registers and 128
 coefficients before the lane is released, then drives line k of
 ``rx_lane<N>.hex`` on the k-th ``rx_clk`` edge after that lane's receiver
-reset ends. A lane skew is a later start of the same file.
+reset ends. A lane skew is a later start of the same file. A run may also
+play one lane's files on another lane, which then takes that lane's
+registers, coefficients and expected samples as well.
 
 M is the stream multiblock whose first block is the first entry that the
 lane reads after its release. The first ``car_valid`` sample after the

@@ -378,6 +378,22 @@ module diopside_str_tb;
     note($sformatf("case %s: %0d blocks, multiblocks %0d to %0d, %0d samples, %0d lanes, CRC_ERRORS %0d, info[6] %08h",
                    case_path, case_blocks, case_first_m, case_last_m, case_samples, case_lanes, case_crc_errors, case_info[6]));
 
+    // a fault in a lane partition shows only on its own instance, so some
+    // runs also play the slipping carriers on lanes 4 to 6 and the saturating
+    // stream on lanes 0 and 2
+    for (int n = 0; n < LANES; n++) begin
+      lane_file[n] = n % case_lanes;
+    end
+    if (test == "timing" && case_lanes == LANES) begin
+      lane_file[4] = 0;
+      lane_file[5] = 1;
+      lane_file[6] = 0;
+    end
+    if (test == "axi" && case_lanes == LANES) begin
+      lane_file[0] = 7;
+      lane_file[2] = 7;
+    end
+
     for (int n = 0; n < LANES; n++) begin
       logic [15:0] words [0:127];
       logic [31:0] settings [0:2];
@@ -402,13 +418,13 @@ module diopside_str_tb;
     // case, the extreme delays and the saturating lane of the impulse case,
     // one quiet and one lock-loss lane of the errors case.
     case (test)
-      "timing": use_lanes(8'h83);
+      "timing": use_lanes(8'hF3);
       "impulse": use_lanes(8'hE4);
       "reset_core": use_lanes(8'h25);
       "link_errors": use_lanes(8'h03);
       "buffer": use_lanes(8'hE0);
       "reset_axi": use_lanes(8'h81);
-      "axi": use_lanes(8'h21);
+      "axi": use_lanes(8'h25);
       default: use_lanes(8'hFF);
     endcase
     case_slot = test == "axi" ? 64'h3fff_ffff_ffff_ffff : BLOCKS_PER_MULTIBLOCK;
@@ -1043,6 +1059,30 @@ module diopside_str_tb;
     wait_bursts(available_bursts() < 10 ? available_bursts() - 2 : 8, "impulse");
     for (int n = 0; n < LANES; n++) begin
       expect_events(n, '0, 6'b011111);
+    end
+    check_coefficients_kept();
+  endtask
+
+  // the lanes are stopped first because the reads outlast the stream
+  task automatic check_coefficients_kept();
+    logic [31:0] data;
+
+    allow_all_restarts(1'b1);
+    for (int n = 0; n < LANES; n++) begin
+      skip_from[n] = cycle;
+      skip_until[n] = 64'h7fff_ffff_ffff_ffff;
+    end
+    reg_write(REG_LANE_ENABLE, 32'h0);
+    for (int n = 0; n < LANES; n++) begin
+      if (!lane_used[n]) begin
+        continue;
+      end
+      for (int k = 0; k < 128; k++) begin
+        lane_read(n, COEF_BASE + 16'(4 * k), data);
+        if (data !== coefficients[n][k]) begin
+          error($sformatf("lane %0d COEF[%0d] reads %08h, written %08h", n, k, data, coefficients[n][k]));
+        end
+      end
     end
   endtask
 
@@ -1884,6 +1924,9 @@ module diopside_str_tb;
     wait_bursts(1, "axi rejoin");
     expect_events(lane, '0, 6'b011101);
 
+    // lane 2 is there for the saturating stream, and its case ends before the run does
+    skip_from[2] = cycle;
+    skip_until[2] = 64'h7fff_ffff_ffff_ffff;
     check_coefficient_update(0);
   endtask
 

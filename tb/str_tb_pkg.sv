@@ -81,8 +81,10 @@ package str_tb_pkg;
   int case_crc_errors;
   logic [31:0] case_info [0:15];
 
+  int lane_file [LANES];
+
   function automatic int file_lane(int lane);
-    return lane % case_lanes;
+    return lane_file[lane];
   endfunction
 
   // lanes that a run enables and checks

@@ -28,8 +28,8 @@ Closed:
 - Specification, interface manual, reference model and review table
   (`doc/`, `model/`).
 - Full-size RTL of both levels. All ten testbench runs pass bit for bit
-  against the model at both levels. The partition's mutant draw meets its
-  bars.
+  against the model at both levels, and the mutant draws of both levels
+  meet their bars (the top's catches 29 of 30 and 16 of 20).
 - Constraints for both levels in the `func` and `shift` modes. The early
   sign-off runs (lock, sdc, constrained, exceptions) pass at both levels.
 - Both levels placed on the designed floorplan at SS with scan flip-flops,
@@ -50,10 +50,9 @@ Open, in the order they will be taken:
 - Scan shift simulation, the four-state reset simulation, flat timing across
   the hierarchy and the own target scripts (skew, insertion, Gray bus
   spread, channel widths, SLVT share, IR drop).
-- The top's mutant draw catches 25 of 30 against a bar of 26 (the
-  control-logic draw, 15 of 20, meets its bar), the testbench's run time is
-  48 to 60 s against 40 s, and some features are untested. All three are
-  listed in `tb/pending`. Coverage is not measured yet.
+- The testbench's run time is about 56 s against 40 s, five mutants
+  survive, and some features are untested. All three are listed in
+  `tb/pending`. Coverage is not measured yet.
 
 ## Targets and results
 
@@ -90,8 +89,8 @@ self-checks, the unit benches, `signoff run --only lock,design,bench,mutants`
 on both levels, the partition through global placement with its placement
 and floorplan checks, the top's synthesis, and `signoff run --early` on
 both levels. It closes with a line `N passed, N failed`. On a clean
-checkout of c843a52 it passed all eight checks in 23 minutes, with the
-top's mutant shortfall reported as open.
+checkout of c843a52 it passed all eight checks in 23 minutes. The
+testbench that followed meets the top's mutant bar as well.
 
 | Target | What it builds |
 |---|---|
