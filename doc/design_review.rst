@@ -90,9 +90,12 @@ suffers.
      - The rx test multiplexer is inside the partition and fed from its
        ``core_clk`` port, so both domains shift from one port in all
        lanes. Shift mode is also timed flat at both corners.
-     - Partition shift-mode sign-off, flat shift timing at SS and FF, and
-       the scan shift simulation, planned with the first full pass and not
-       yet run
+     - The partition's placement timing report (``make str_lane-report``),
+       which times scan_clk through the rx test multiplexer at SS and FF,
+       and the floorplan check, which holds every chain to end on a core_clk
+       flip-flop that captures no crossing. Partition shift-mode sign-off, flat
+       shift timing and the scan shift simulation come with the first full
+       pass and are not yet run
    * - R8
      - The locked cell limit is twice each level's estimate, so a lane of
        45,000 cells would pass the cell check.
