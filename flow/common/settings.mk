@@ -25,6 +25,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 16384
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_COMMON)/canonicalize.tcl
 
 # corners
 export CORNERS = slow fast
@@ -50,6 +51,8 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# clock wires are estimated on the layer that carries them
+export STR_CLOCK_LAYER ?= M5
 export STR_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx16f_ASAP7_75t_L \
