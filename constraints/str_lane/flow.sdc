@@ -22,11 +22,19 @@ source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 
+# sign-off's extraction read hold on the RAM address and data outputs up to 8 ps worse than
+# the flow's estimate (-2.9 ps on spc_raddr in the first complete sign-off run), so repair
+# aims 10 ps inside their minimum budget here
+set_output_delay {*}$core -min -110 $ram_inputs
+
 # shift budgets that the functional ones do not cover: the scan chain, the test controls,
-# and the receiver reset, whose functional hold check is cut
+# the receiver reset, whose functional hold check is cut, and the lane input, which the
+# functional budget times against rx_clk only while in shift the receiver flops take
+# scan_clk through the test multiplexer
 set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 1700 -add_delay [get_ports {rx_rst_n test_mode scan_en}]
-set_input_delay {*}$scan -min -70 -add_delay [get_ports {rx_rst_n test_mode scan_en}]
+set shift_inputs [get_ports {rx_rst_n rx_data* test_mode scan_en}]
+set_input_delay {*}$scan -max 1700 -add_delay $shift_inputs
+set_input_delay {*}$scan -min -70 -add_delay $shift_inputs
 set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
 set_input_delay {*}$scan -min -70 [get_ports scan_in*]
 set_output_delay {*}$scan -max 2600 [get_ports scan_out*]

@@ -203,7 +203,7 @@ proc str_ram_owner { ram } {
       }
     }
   }
-  utl::error FLW 912 "No partition drives the write enable of [$ram getName]."
+  utl::error FLW 929 "No partition drives the write enable of [$ram getName]."
 }
 
 proc str_rams { } {

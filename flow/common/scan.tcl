@@ -145,27 +145,49 @@ proc str_output_net { inst pin } {
   return $net
 }
 
-# moves the port to the net that feeds it and removes a tie cell that is left
-# driving nothing.
+# drives the port from the net that feeds it through a buffer of its own
+# beside the port, as the flow's port buffering would have, and removes what
+# drove the port before (a tie cell and its port buffer) once it drives nothing.
 proc str_drive_port { bterm net } {
+  set block [ord::get_db_block]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
-  if { $old == "NULL" || [$old getBTermCount] > 0 } {
-    return
-  }
-  set loads 0
-  foreach iterm [$old getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx2_ASAP7_75t_R] "scan_port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "scan_port_net_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  while { $old != "NULL" && [$old getBTermCount] == 0 } {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
     }
-  }
-  if { $loads == 0 } {
+    if { $loads } {
+      break
+    }
     set driver [str_driver $old]
-    if { $driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
-      odb::dbInst_destroy [$driver getInst]
+    set next NULL
+    if { $driver != "NULL" } {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        set next [[$inst findITerm A] getNet]
+      } elseif { ![string match TIE* $master] } {
+        break
+      }
+      odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $old
+    set old $next
   }
 }
 
