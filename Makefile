@@ -108,8 +108,19 @@ diopside_str-place: diopside_str-floorplan
 diopside_str-report: diopside_str-place
 	$(call run,diopside_str,flow/common/report_timing.tcl,3_report_timing) STAGE=3_place
 
+# the top's steps load the slow corner, and hold is repaired after the tree
+# in a fresh session a corner, slow and then fast
+HOLD_LOG = $(call LOGS,diopside_str)/4_3_hold_fast.log
 diopside_str-cts: diopside_str-place
 	$(call orfs,diopside_str) cts
+	$(MAKE) --no-print-directory $(HOLD_LOG)
+
+$(HOLD_LOG): $(call RESULTS,diopside_str)/4_1_cts.odb flow/diopside_str/hold.tcl
+	$(call run,diopside_str,flow/diopside_str/hold.tcl,4_2_hold_slow) CORNERS=slow \
+		HOLD_INPUT=4_1_cts.odb HOLD_OUTPUT=4_2_hold_slow.odb
+	$(call run,diopside_str,flow/diopside_str/hold.tcl,4_3_hold_fast) CORNERS=fast \
+		HOLD_INPUT=4_2_hold_slow.odb HOLD_OUTPUT=4_cts.odb
+	grep -q '^\[INFO FLW-0920\] Hold repaired at fast' $@ || { rm -f $@; false; }
 
 diopside_str-route: diopside_str-cts
 	$(call orfs,diopside_str) route

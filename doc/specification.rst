@@ -974,9 +974,19 @@ gates. The three skew shares in the table add up to the flat 100 ps.
      - 250 ps
      - 
 
-The divider sits at the clock root, and the 119 ps by which the ctl_clk
-limit exceeds the core_clk limit allows for its clock-to-output delay and
-the gate after it. The lane input is timed from the rx clock at the block
+The top's tree is built in four parts. A trunk carries core_clk from the
+multiplexer to the partition pins as a balanced binary tree along the
+partitions' south edge, with a repeater on each span over 130 um and a
+buffer beside each pin. Each lane's four SRAMs hang on a driver of their
+own beside them, fed from the trunk beside the lane's pin through a delay
+line that brings their mean arrival to the mean of the lane's registers.
+The top's registers and clock gates get the tree builder's register tree,
+which is delayed as a whole until its mean arrival meets the mean of the
+partitions' registers. The ctl_clk divider flop and the multiplexer's
+bypass are fed from the input of that register tree, a tree's delay ahead
+of its leaves, which allows for the divider's clock-to-output delay and
+the gate after it within the 119 ps by which the ctl_clk limit exceeds
+the core_clk limit. Clock nets run on M6 and M7. The lane input is timed from the rx clock at the block
 pin, so the insertion to its capture flip-flops counts against the 0.3 ns
 hold. At the full 350 ps it would fail hold by about 50 ps at the slow
 corner, so these flip-flops are kept within 250 ps and delay cells close

@@ -285,15 +285,32 @@ if { !$propagated } {
     }
   }
 
+  # insertion counts from the block pin, so the driving cell that the
+  # constraints put ahead of the port is taken off, as read at the port's loads
+  set block_pin {}
+  foreach load [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+    set times [clock_arrival $load core_clk]
+    if { [llength $times] } {
+      lappend block_pin [lindex $times 1]
+    }
+  }
+  if { ![llength $block_pin] } {
+    missing clock core_clk_insertion "no arrival at the loads of the core_clk port"
+    set block_pin 0.0
+  } else {
+    set block_pin [tcl::mathfunc::min {*}$block_pin]
+  }
+  row clock_share core_clk_block_pin_arrival [ps $block_pin]
+
   # core_clk over every register and SRAM clock pin
   set core_sinks [concat [dict get $arrivals core_clk] $macro_arrivals]
   set means [lmap one $core_sinks { expr { ([lindex $one 1] + [lindex $one 2]) / 2 } }]
-  row clock core_clk_insertion [ps [tcl::mathfunc::max {*}[lmap one $core_sinks { lindex $one 2 }]]]
+  row clock core_clk_insertion [ps [expr { [tcl::mathfunc::max {*}[lmap one $core_sinks { lindex $one 2 }]] - $block_pin }]]
   row clock core_clk_skew [ps [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]]
   row clock core_clk_sinks [llength $core_sinks]
   set top_only [lsearch -all -inline -not -glob -index 0 [dict get $arrivals core_clk] u_lane*]
-  row clock_share core_clk_top_registers_insertion [ps [tcl::mathfunc::max {*}[lmap one $top_only { lindex $one 2 }]]]
-  row clock_share core_clk_sram_insertion [ps [tcl::mathfunc::max {*}[lmap one $macro_arrivals { lindex $one 2 }]]]
+  row clock_share core_clk_top_registers_insertion [ps [expr { [tcl::mathfunc::max {*}[lmap one $top_only { lindex $one 2 }]] - $block_pin }]]
+  row clock_share core_clk_sram_insertion [ps [expr { [tcl::mathfunc::max {*}[lmap one $macro_arrivals { lindex $one 2 }]] - $block_pin }]]
 
   # the partition pins have no timing node, so the leaf loads just inside
   # each one stand for it
@@ -323,7 +340,7 @@ if { !$propagated } {
       lappend pin_late [lindex $times 1]
       set own [lsearch -all -inline -glob -index 0 [dict get $arrivals core_clk] u_lane$lane/*]
       set own_means [lmap one $own { expr { ([lindex $one 1] + [lindex $one 2]) / 2 } }]
-      row clock_share lane${lane}_core_clk_pin_insertion [ps [lindex $times 1]]
+      row clock_share lane${lane}_core_clk_pin_insertion [ps [expr { [lindex $times 1] - $block_pin }]]
       row clock_share lane${lane}_core_clk_inside_insertion [ps [expr { [tcl::mathfunc::max {*}[lmap one $own { lindex $one 2 }]] - [lindex $times 1] }]]
       row clock_share lane${lane}_core_clk_inside_skew [ps [expr { [tcl::mathfunc::max {*}$own_means] - [tcl::mathfunc::min {*}$own_means] }]]
     } else {
@@ -335,7 +352,7 @@ if { !$propagated } {
   }
 
   if { [dict exists $arrivals ctl_clk] } {
-    row clock ctl_clk_insertion [ps [tcl::mathfunc::max {*}[lmap one [dict get $arrivals ctl_clk] { lindex $one 2 }]]]
+    row clock ctl_clk_insertion [ps [expr { [tcl::mathfunc::max {*}[lmap one [dict get $arrivals ctl_clk] { lindex $one 2 }]] - $block_pin }]]
   } else {
     missing clock ctl_clk_insertion "no ctl_clk register"
   }

@@ -12,6 +12,13 @@ SLOW_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_slow.lib
 FAST_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_fast.lib
 TYPICAL_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_typical.lib
 
+# with both corners in one session the ctl_clk divider's output takes the
+# slow corner's latency at the fast one too, and repair chased setup and hold
+# misses that a one-corner analysis does not show. The steps load the slow
+# corner, and hold at the fast one is repaired after the tree in a session
+# of its own (hold_fast.tcl).
+export CORNERS = slow
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/diopside_str/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/diopside_str/floorplan.tcl
@@ -23,7 +30,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/diopside_str/stitch.tcl
 
-# clock tree
+# clock tree. Its nets run on M6 and M7 above the partitions and the RAM
+# row: on M4 and M5 the trunk to the partitions' pins took 280 ps by
+# estimate, which with the partitions' own 340 ps left nothing of the 595 ps
+# insertion budget.
+export STR_CLOCK_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M6
 export STR_CTS_TCL = $(PROJECT_ROOT)/flow/diopside_str/cts.tcl
 export STR_POST_CTS_TCL = $(PROJECT_ROOT)/flow/diopside_str/post_cts.tcl
 

@@ -1,52 +1,102 @@
 source $::env(SCAN_TCL)
 
-# each group taken off the tree gets a buffer of its own beside its pins,
-# driven from the nearest register-tree leaf net. A leaf's parent net was
-# tried first, and its long wire to the RAM row cost up to 600 ps.
-set block [ord::get_db_block]
-set leaves {}
-foreach net [$block getNets] {
-  if { [string match clknet_leaf_* [$net getName]] } {
-    set driver [[str_driver $net] getInst]
-    lassign [$driver getLocation] x y
-    lappend leaves [list $driver [str_net_root $net] $x $y]
-  }
+# partition clock trunk
+# a balanced binary tree over the eight core_clk pins along the partitions'
+# south edge, each node midway between its pins, a repeater on every span
+# over 130 um and a buffer of its own beside each pin
+proc str_trunk_buffer { input x y } {
+  set block [ord::get_db_block]
+  set index [incr ::str_trunk_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_trunk_$index]
+  set net [odb::dbNet_create $block clknet_trunk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  lappend ::str_trunk_nets $net
+  return $net
 }
 
-foreach group $::str_extra_leaves {
-  lassign $group name root pins
-  set box [[lindex $pins 0] getBBox]
-  set px [$box xMin]
-  set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_root x y
-    if { $leaf_root ne $root } {
+proc str_trunk_node { pins input from_x from_y y } {
+  set xs [lmap pin $pins { [$pin getBBox] xMin }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set span [str_um [expr { abs($x - $from_x) + abs($y - $from_y) }]]
+  set repeaters [expr { int($span / 130) }]
+  for { set k 1 } { $k <= $repeaters } { incr k } {
+    set share [expr { double($k) / ($repeaters + 1) }]
+    set input [str_trunk_buffer $input [expr { $from_x + $share * ($x - $from_x) }] \
+      [expr { $from_y + $share * ($y - $from_y) }]]
+  }
+  set net [str_trunk_buffer $input $x $y]
+  if { [llength $pins] == 1 } {
+    [lindex $pins 0] connect $net
+    return
+  }
+  set half [expr { [llength $pins] / 2 }]
+  str_trunk_node [lrange $pins 0 [expr { $half - 1 }]] $net $x $y $y
+  str_trunk_node [lrange $pins $half end] $net $x $y $y
+}
+
+set block [ord::get_db_block]
+set ::str_trunk_count 0
+set ::str_trunk_nets {}
+set mux [$block findInst u_core_clock_mux.u_mux]
+$mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+lassign [$mux getLocation] mux_x mux_y
+set pins [lsort -integer -index 1 [lmap pin $::str_trunk_pins { list $pin [[$pin getBBox] xMin] }]]
+set pins [lmap pin $pins { lindex $pin 0 }]
+set trunk_y [expr { [[[lindex [str_lanes] 0] getBBox] yMin] - [str_dbu 3] }]
+str_trunk_node $pins $::str_trunk_root $mux_x $mux_y $trunk_y
+create_ndr -name clock_trunk \
+  -spacing { M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064 } \
+  -width { M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032 }
+foreach net $::str_trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+utl::info FLW 915 "Partition clock trunk: $::str_trunk_count buffers for [llength $pins] core_clk pins."
+
+# RAM clocks
+# each lane's four RAMs hang on a driver of their own beside them, fed from
+# the trunk beside the lane's pin through a delay line that is set below to
+# the partition's registers. On register-tree leaves the RAMs arrived 20 to
+# 250 ps after the lane's registers, by how far the leaf lay from the row.
+set block [ord::get_db_block]
+set ::str_ram_drivers {}
+foreach lane [str_lanes] {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach group $::str_extra_leaves {
+    set ram [$block findInst [lindex $group 0]]
+    if { [lindex [str_ram_owner $ram] 0] ne $lane } {
       continue
     }
-    set distance [expr { abs($x - $px) + abs($y - $py) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $driver
-      set best_distance $distance
+    foreach iterm [lindex $group 2] {
+      lappend pins $iterm
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMax]
     }
   }
-  if { $best eq "" } {
-    utl::error FLW 911 "No register-tree leaf of $root for $name."
-  }
-  set parent [[$best findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_extra_$name"]
-  set net [odb::dbNet_create $block "clknet_extra_$name"]
+  set leaf [[str_driver [[$lane findITerm core_clk] getNet]] getInst]
+  set tap [[$leaf findITerm A] getNet]
+  set index [string range [$lane getName] 6 end]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_ram_$index]
+  set net [odb::dbNet_create $block clknet_ram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  [$driver findITerm A] connect $tap
+  [$driver findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation [expr { max([$box xMin] - 2700, 0) }] $py
-  $buffer setPlacementStatus PLACED
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  $driver setLocation [expr { round($x) }] [tcl::mathfunc::max {*}$ys]
+  $driver setPlacementStatus PLACED
+  lappend ::str_ram_drivers [list $lane $driver [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
 }
 global_connect
-utl::info FLW 912 "[llength $::str_extra_leaves] buffers added on register-tree leaves for RAM clocks, clock gates and the ctl_clk bypass."
+utl::info FLW 912 "[llength $::str_ram_drivers] RAM clock drivers on the partition trunk."
 
 # each lane's rx clock runs from its pin among the 1 GHz RAM and carrier
 # wires, so its nets get double spacing
@@ -77,3 +127,162 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 913 "Double spacing on $ruled rx clock nets."
+
+# trunk against the register tree
+# the partitions' registers sit their internal latency behind the pin, so
+# whole buffers go ahead of the trunk or of the register tree until the mean
+# arrival of the partitions' registers meets that of the top's registers
+proc str_lane_internal_latency { } {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if { [string match *str_lane_slow.lib $file] } {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set start [string first {pin("core_clk")} $text]
+      set values {}
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
+        lappend values $value
+      }
+      return [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
+    }
+  }
+  utl::error FLW 916 "No slow view of str_lane in SLOW_LIB_FILES."
+}
+
+proc str_mean_arrival { pins { clock core_clk } } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]] } {
+        set total [expr { $total + [$path arrival] * 1e12 }]
+        incr count
+        break
+      }
+    }
+    $paths finish
+  }
+  if { $count == 0 } {
+    utl::error FLW 918 "No clock arrival at any of [llength $pins] pins."
+  }
+  return [expr { $total / $count }]
+}
+
+proc str_delay_ahead { iterms name } {
+  set block [ord::get_db_block]
+  set input [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set driver [[str_driver $input] getInst]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(STR_CLOCK_LAYER)
+estimate_parasitics -placement
+
+set internal [str_lane_internal_latency]
+set lane_pins [get_pins u_lane*/core_clk]
+set top_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { ![string match u_lane* [get_full_name $pin]] && ![string match *u_macro* [get_full_name $pin]] } {
+    lappend top_pins $pin
+  }
+}
+set trunk_side [list [[$block findInst clkbuf_trunk_1] findITerm A]]
+set tree_side {}
+foreach iterm [$::str_trunk_root getITerms] {
+  if { [$iterm isInputSignal] && $iterm ne [lindex $trunk_side 0] } {
+    lappend tree_side $iterm
+  }
+}
+
+set tree_root $tree_side
+set step 18.0
+set last_sign 0
+for { set round 0 } { $round < 20 } { incr round } {
+  report_worst_slack -max
+  set lane_mean [expr { [str_mean_arrival $lane_pins] + $internal }]
+  set top_mean [str_mean_arrival $top_pins]
+  set offset [expr { $top_mean - $lane_mean }]
+  utl::info FLW 917 [format "Round %d: partition registers %.1f ps, top registers %.1f ps (%d), offset %.1f ps." \
+    $round $lane_mean $top_mean [llength $top_pins] $offset]
+  set sign [expr { $offset > 0 ? 1 : -1 }]
+  if { abs($offset) < $step / 2 || $sign == -$last_sign } {
+    break
+  }
+  set last_sign $sign
+  if { $offset > 0 } {
+    set trunk_side [list [str_delay_ahead $trunk_side clkbuf_trunk_delay_$round]]
+  } else {
+    set tree_side [list [str_delay_ahead $tree_side clkbuf_tree_delay_$round]]
+  }
+  estimate_parasitics -placement
+}
+
+# ctl_clk source
+# the divider's own buffer on the register tree's input, and three more on
+# the way to the bypass, standing for the divider's clock to output, so
+# that the ctl_clk registers arrive alike in both modes
+set tree_input [[lindex $tree_root 0] getNet]
+set divider_clock [lindex $::str_ctl_source 0]
+set bypass [lindex $::str_ctl_source 1]
+set net $tree_input
+set location [[$divider_clock getInst] getLocation]
+foreach name {clkbuf_ctl_divider clkbuf_ctl_bypass_0 clkbuf_ctl_bypass_1 clkbuf_ctl_bypass_2} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [expr { $name eq "clkbuf_ctl_divider" ? $tree_input : $net }]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  if { $name eq "clkbuf_ctl_divider" } {
+    $divider_clock connect $output
+  } else {
+    set net $output
+  }
+}
+$bypass connect $net
+estimate_parasitics -placement
+report_worst_slack -max
+set ctl_mean [str_mean_arrival [all_registers -clock ctl_clk -clock_pins] ctl_clk]
+utl::info FLW 919 [format "ctl_clk source on %s: partition registers %.1f ps, top registers %.1f ps, ctl_clk registers %.1f ps." \
+  [$tree_input getName] [expr { [str_mean_arrival $lane_pins] + $internal }] [str_mean_arrival $top_pins] $ctl_mean]
+
+# RAM delay lines
+# whole buffers ahead of each lane's RAM driver until the RAMs' mean
+# arrival meets the mean of the lane's registers
+foreach entry $::str_ram_drivers {
+  lassign $entry lane driver ram_pins
+  set lane_pin [get_pins [$lane getName]/core_clk]
+  set head [list [$driver findITerm A]]
+  set count 0
+  for { set round 0 } { $round < 40 } { incr round } {
+    set offset [expr { [str_mean_arrival $lane_pin] + $internal - [str_mean_arrival $ram_pins] }]
+    if { $offset < $step / 2 } {
+      break
+    }
+    set inserts [expr { $round == 0 ? max(1, int($offset / $step) - 1) : 1 }]
+    for { set k 0 } { $k < $inserts } { incr k } {
+      set head [list [str_delay_ahead $head clkbuf_ram_delay_[string range [$lane getName] 6 end]_$count]]
+      incr count
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+  utl::info FLW 921 [format "%s RAMs: %d delay buffers, offset to the partition's registers %.1f ps." \
+    [$lane getName] $count [expr { [str_mean_arrival $ram_pins] - [str_mean_arrival $lane_pin] - $internal }]]
+}
