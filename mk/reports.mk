@@ -29,7 +29,7 @@ before_tree = $(filter 1_% 2_% 3_%,$(call stage,$(1)))
 # one stage never share a netlist
 db_name = $(call stage,$(1))-$(firstword $(shell printf '%s' '$(abspath $(1))' | cksum))
 from_database = echo "netlist and parasitics of $(1)" && mkdir -p $(@D) && \
-	DB=$(abspath $(1)) NETLIST=$@ SPEF=$(basename $@).spef LIBERTY='$(call liberty,SS)' \
+	DB=$(abspath $(1)) NETLIST=$@ SPEF=$(basename $@).spef LIBERTY='$(call liberty,SS)' CLOCK_LAYER=$(2) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -exit -no_init -threads 1 scripts/flat_netlist.tcl > $(basename $@).log 2>&1 && \
 	grep -q '^flat_netlist: ' $(basename $@).log
@@ -39,7 +39,7 @@ override LANE_NETLIST = $(FLATCHECK)/str_lane/$(call db_name,$(LANE_DB)).v
 override LANE_SPEF = $(FLATCHECK)/str_lane/$(call db_name,$(LANE_DB)).spef
 LANE_PARASITICS = $$(cat $(LANE_SPEF).kind)
 $(LANE_NETLIST): $(LANE_DB) scripts/flat_netlist.tcl
-	@$(call from_database,$(LANE_DB))
+	@$(call from_database,$(LANE_DB),M5)
 $(LANE_SPEF): $(LANE_NETLIST) ;
 endif
 
@@ -48,7 +48,7 @@ override TOP_NETLIST = $(FLATCHECK)/diopside_str/$(call db_name,$(TOP_DB)).v
 override TOP_SPEF = $(FLATCHECK)/diopside_str/$(call db_name,$(TOP_DB)).spef
 TOP_PARASITICS = $$(cat $(TOP_SPEF).kind)
 $(TOP_NETLIST): $(TOP_DB) scripts/flat_netlist.tcl
-	@$(call from_database,$(TOP_DB))
+	@$(call from_database,$(TOP_DB),M6)
 $(TOP_SPEF): $(TOP_NETLIST) ;
 endif
 

@@ -21,8 +21,10 @@ if { $routed } {
   write_spef $::env(SPEF)
   set kind "extracted from the routing of $::env(DB) by OpenRCX"
 } else {
+  # clock wires as the level's flow estimates them, on the layer that carries them
+  set_wire_rc -clock -layer $::env(CLOCK_LAYER)
   estimate_parasitics -placement -spef_file $::env(SPEF)
-  set kind "estimated from the placement of $::env(DB)"
+  set kind "estimated from the placement of $::env(DB), clock wires on $::env(CLOCK_LAYER)"
 }
 set channel [open $::env(SPEF).kind w]
 puts $channel $kind

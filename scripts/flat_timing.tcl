@@ -105,10 +105,35 @@ proc mean { values } {
 
 # register clock pins by clock, leaving out clock gates and the divider,
 # whose outputs are clocks themselves, and the macros
+# registers that drive a generated clock's source cell, through buffers and inverters
+set registers [lmap pin [all_registers -clock_pins] { get_full_name [$pin instance] }]
+set generators {}
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_generated] } {
+    continue
+  }
+  set cells [lmap source [get_property $clock sources] { $source instance }]
+  for { set depth 0 } { $depth < 4 && [llength $cells] } { incr depth } {
+    set next {}
+    foreach cell $cells {
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          set source [$driver instance]
+          if { [get_full_name $source] in $registers } {
+            lappend generators [get_full_name $source]
+          } elseif { [regexp {^(BUF|INV)} [get_property $source ref_name]] } {
+            lappend next $source
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
-  if { [string match fakeregfile_* [get_property $inst ref_name]] } {
+  if { [string match fakeregfile_* [get_property $inst ref_name]] || [get_full_name $inst] in $generators } {
     continue
   }
   set drives_clock 0
