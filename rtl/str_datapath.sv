@@ -257,6 +257,15 @@ module str_datapath (
   logic       update_owed;
   logic [4:0] update_age;
   logic       forward_ended;
+  logic       reset_seen = 1'b0;
+
+  // the checks wait for the first reset, because at the top the lane's reset comes
+  // through stage flops without a reset of their own and is random after power-up
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,7 +293,7 @@ module str_datapath (
   // models. The slope of block b must include the update from the last
   // output of block b-1, and that update must come within 16 cycles of it.
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       a_dly_collision : assert (!(dly_wen && dly_ren && dly_waddr == dly_raddr));
       a_spc_collision : assert (!(spc_wen && spc_ren && spc_waddr == spc_raddr));
       a_out_collision : assert (!(out_wen && out_ren && out_waddr == out_raddr));

@@ -134,9 +134,18 @@ module str_overlap_ctrl (
     end
   end
 
+  // the check waits for the first reset, which at the top is random after power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the macro returns unknown data for a read of the word written on the same edge
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       no_collision: assert (!(ovl_wen && ovl_ren && ovl_waddr == ovl_raddr));
     end
   end
