@@ -1,5 +1,7 @@
 include = "signoff/diopside_str.limits.toml"
 design = "designs/diopside_str.json"
+# eight partitions of 46,000 cells read flat: every tool's time-out times three
+patience = 3
 
 [files]
 synth = "build/diopside_str/results/asap7/diopside_str/base/1_2_yosys.v"

@@ -8,6 +8,7 @@ LANE_ABSTRACT = $(PROJECT_ROOT)/build/str_lane/abstract
 export SYNTH_BLACKBOXES = str_lane
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_ABSTRACT)/str_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/str_lane/results/asap7/str_lane/base/6_final.gds
 SLOW_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_slow.lib
 FAST_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_fast.lib
 TYPICAL_MACRO_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/str_lane_typical.lib
