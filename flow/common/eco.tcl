@@ -1,0 +1,188 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the written SDC of a routed database holds input delays with reference
+# pins, and OpenSTA crashes once such a delay is replaced. The database is
+# read without it, and the flow's constraints are read once, after the
+# parasitics, as sign-off reads them.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set input [file join $::env(RESULTS_DIR) $::env(ECO_INPUT)]
+set output [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
+read_db $input
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set corner $::env(CORNERS)
+
+# fillers out, so that new cells find room
+remove_fillers
+global_route -start_incremental
+
+# nets that repair changes are estimated from placement, and every other
+# net keeps its extracted parasitics. Estimates from global routes stopped
+# repair with GRT-0183 in the second session. Nets that an earlier session
+# changed have no wires yet, and the extraction no longer matches their
+# pins, so they keep their estimates.
+proc str_estimate_unrouted { block } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" } {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+str_estimate_unrouted $block
+set ::clock_tree_built 1
+source $::env(STR_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -min
+report_worst_slack -max
+report_tns
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+
+proc str_net_pins { net } {
+  set pins [lmap pin [$net getITerms] { string cat [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+  lappend pins {*}[lmap port [$net getBTerms] { $port getName }]
+  return [lsort $pins]
+}
+
+proc str_cell_state { inst } {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# placement and connections before the repair
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [str_cell_state $inst]
+}
+set connections {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  dict set connections [$net getName] [str_net_pins $net]
+}
+
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# legalise new and resized cells only
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells $name] } {
+    lappend added $inst
+  } elseif { [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName] } {
+    lappend resized $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr { [dict size $cells] + [llength $added] - [llength [$block getInsts]] }]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $connections $name] || [dict get $connections $name] ne [str_net_pins $net] }]
+  foreach pin [$net getITerms] {
+    if { $changed } {
+      break
+    }
+    set inst [$pin getInst]
+    set changed [expr { [dict get $cells [$inst getName]] ne [str_cell_state $inst] }]
+  }
+  if { $changed } {
+    lappend touched $net
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 941 "[llength $added] cells added, [llength $resized] resized, $removed removed, [llength $touched] nets to route again."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${corner}_congestion.rpt
+
+# detailed routing costs about as much as a whole route however few nets
+# changed, so only the last session routes
+if { !$::env(ECO_ROUTE) } {
+  str_estimate_unrouted $block
+  report_worst_slack -min
+  report_worst_slack -max
+  write_db $output
+  write_sdc -no_timestamp [file rootname $output].sdc
+  utl::info FLW 940 [format "ECO at %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps by estimate, %d cells added, %d resized, %d nets left for routing." \
+    $corner $hold_before [sta::worst_slack -min] $setup_before [sta::worst_slack -max] [llength $added] [llength $resized] [llength $touched]]
+  exit
+}
+
+# an ECO route on a routed block can stop with DRT-1231 on a pin of a net
+# that was not touched. Those nets lose their wires too and the route runs
+# again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${corner}_drc.rpt -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)} $route_log]
+  if { $attempt == 3 || $pins eq "" } {
+    utl::error FLW 942 "ECO detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
+    utl::warn FLW 943 "No access point on $pin, net [$net getName] is routed again."
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${corner}_antennas.log
+set violations [drt::detailed_route_num_drvs]
+if { $violations > 0 || ![design_is_routed] } {
+  utl::error FLW 944 "ECO route left $violations violations or unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# timing on the parasitics of the new routing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $output].spef
+write_spef $spef
+read_spef $spef
+report_worst_slack -min
+report_worst_slack -max
+report_tns
+set hold_after [sta::worst_slack -min]
+set setup_after [sta::worst_slack -max]
+
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
+if { $hold_after < 0 || $setup_after < 0 } {
+  utl::warn FLW 945 "Timing is still missed after the ECO at $corner."
+}
+utl::info FLW 940 [format "ECO at %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d cells added, %d resized, %d nets changed, %d routing violations." \
+  $corner $hold_before $hold_after $setup_before $setup_after [llength $added] [llength $resized] [llength $touched] $violations]
