@@ -22,10 +22,10 @@ source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 
-# sign-off's extraction read hold on the RAM address and data outputs up to 8 ps worse than
-# the flow's estimate (-2.9 ps on spc_raddr in the first complete sign-off run), so repair
-# aims 10 ps inside their minimum budget here
-set_output_delay {*}$core -min -110 $ram_inputs
+# sign-off's extraction read hold on the RAM address and data outputs up to 11 ps worse than
+# the flow's estimate, so repair aims 10 ps beyond their minimum budget here (an external
+# hold of 130 ps where the budget gives 120)
+set_output_delay {*}$core -min -130 $ram_inputs
 
 # shift budgets that the functional ones do not cover: the scan chain, the test controls,
 # the receiver reset, whose functional hold check is cut, and the lane input, which the
