@@ -61,3 +61,28 @@ name = "str_lane"
 lef = "build/str_lane/abstract/str_lane.lef"
 gds = "build/str_lane/results/asap7/str_lane/base/6_final.gds"
 lib = { slow = "build/str_lane/abstract/str_lane_slow.lib", typical = "build/str_lane/abstract/str_lane_typical.lib", fast = "build/str_lane/abstract/str_lane_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers sit at word addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot", "s_axi_wstrb"]
+reason = "accepted and ignored, as the interface manual states: every write updates the whole register"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field reaches above bit 17; unused bits ignore writes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "no register of the map has a field at these bits, and unused bits read as 0"

@@ -24,77 +24,96 @@ it, is shown in
 The design is not signed off. The RTL is frozen at commit caaf1c6
 (Diopside-STR specification, section "Measured outline at RTL freeze"),
 with a die of 920.16 x 159.84 um (147,078 um2) and a partition of
-105.84 um square.
+105.84 um square. One change followed, with its reason from a failing
+check: the RTL's own checks wait for the first reset (commit 8a6572a),
+which leaves the synthesized netlist byte-identical.
+
+Both levels have been taken from RTL to GDS and have a complete `signoff
+run` on record in this pass (layouts built with the flow of commit cc8f902, RTL of
+8a6572a). Every miss is listed in `signoff/pending`.
 
 Closed:
 
 - Specification, interface manual, reference model and review table
   (`doc/`, `model/`).
 - Full-size RTL of both levels. All ten testbench runs pass bit for bit
-  against the model at both levels. The runs reach 100% of the RTL's
-  lines and branches at both levels, and the mutant draws meet their bars
-  (top 29 of 30 and 16 of 20, partition 28 of 30 and 19 of 20). Coverage
-  runs in CI.
-- The partition from RTL to GDS: scan, clock trees, hold repair, global
-  and detailed routing with no violation, fill and GDS, with its views
-  (LEF, and Liberty written one corner a session) from the routed
-  database. A complete `signoff run` of the partition is on record; its
-  misses are listed in `signoff/pending` (see below).
-- Own checks on the routed partition: every scan chain shifts (eight chains
-  of 884 and 885 flops), no control output is unknown after reset, and the
-  routing stays on M1 to M5 with no SLVT cells.
+  against the model at both levels, the runs reach 100% of the RTL's lines
+  and branches, and the mutant draws meet their bars. Coverage runs in CI.
+- The partition from RTL to GDS: scan in eight chains ordered by clock
+  leaf, clock tree, hold repair, routing with no violation, fill, GDS and
+  views (LEF, and Liberty written one corner a session). Its sign-off run
+  passes 22 checks, among them timing at every corner and mode but one,
+  gate simulation, equivalence with the synthesized netlist and with the
+  RTL, DRC, LVS, IR drop and power (`runs/lane_second_pass.rst`).
+- The top from RTL to GDS on the routed partition's views: a designed
+  clock structure (a trunk to the partition pins, RAM clocks on delay lines
+  set to their lane, the register tree delayed to the partitions, the
+  ctl_clk source on the register tree's input), hold repaired a corner at
+  a time, routing with no violation, GDS. Its sign-off run passes setup at
+  every corner and mode, gate simulation, equivalence, the rtl check, LVS,
+  routing and power (`runs/top_clock_trunk.rst`).
+- Own checks: the partition's utilization, aspect, SLVT share and layers
+  pass on the routed partition.
 
 Open:
 
-- The top reached detailed routing on the partition's global-route views
-  in this pass and was stopped in its second routing pass
-  (`runs/top_final_pass.rst`). Its GDS and complete `signoff run` are not
-  on record yet, so the flat timing of both levels, the flat clock report
-  and the top's target checks have not run on routed databases.
-- The top's clock tree balances its registers and RAMs to the partitions'
-  registers, which puts its core_clk registers about 890 ps after the block
-  pin at SS against 595 ps in the plan. The ctl_clk divider also makes the
-  flow see hold misses that a one-corner analysis does not
-  (`runs/top_tree_rams.rst`).
-- The partition's misses: scan-mode hold from `rx_data` into the receiver
-  flops (up to 69 ps on 67 endpoints), a few functional hold misses under
-  3 ps, a scan output with no port buffer, the synthesized netlist's scan
-  enables left open (so equivalence fails on 7,074 scan flops), and
-  utilization 62.2% against 58 +/- 4% after 4,128 hold buffers.
-- The testbench's run time is about 60 s against 40 s, five mutants
-  survive at the top, and three register features are checked only in the
-  unit bench of the lane registers. All three are listed in `signoff/pending`.
+- Partition: output hold on 61 of 293 RAM outputs, up to 10.9 ps at FF,
+  from a flow constraint that asked for 10 ps less hold than the budget
+  instead of 10 ps more. The constraint is corrected; the partition is not
+  rebuilt with it.
+- Top: hold up to 39 ps at FF on 35 scan links between stage flops after
+  routing, data slew over 0.32 ns on 52 pins and clock slew over 60 ps on
+  59 register clock pins of the stage flops, and static IR drop of 3.4%
+  (limit 1%) at a RAM clock driver placed in the channel between two RAMs.
+  The ECO stage for the timing misses (`make eco`) is written; its first
+  run was stopped in detailed routing.
+- Clocks, flat: at the tree, with the previous routed partition, core_clk
+  insertion was 702 ps and skew 112 ps at SS against 595 and 100 ps. The
+  top's share to the partition pins (309 ps) is inside its 345 ps, while the
+  partition's own tree (up to 341 ps against 250) and the spread of the
+  top's register tree (about 120 ps) are not.
+- The top's aspect is 5.76:1 against 5.2 +/- 0.5, a consequence of the
+  larger partition.
+- The top's scan shift and reset simulations have not run on its routed
+  netlist, and flat timing has not run on both routed levels (see below).
+- `record`: no `runs/signoff.csv` is written yet, since the layouts moved
+  in every pass.
+- The testbench's run time is about 65 s against 40 s, a few mutants
+  survive, and three register features are checked only in the unit bench
+  of the lane registers.
 
 ## Targets and results
 
-Partition figures come from the complete `signoff run` of the routed
-partition (RTL f9ebd43, unchanged at the freeze; flow of commit df2bda1),
-recorded in `runs/lane_first_signoff.rst`. Top figures are from its clock
-tree step on the partition's global-route views (RTL caaf1c6), with
-placement parasitics, and are estimates (`runs/top_final_pass.rst`,
-`runs/top_tree_rams.rst`).
+Partition figures come from its complete sign-off run on the routed
+partition of this pass (`runs/lane_second_pass.rst`). Top figures come
+from the top's complete sign-off run of this pass, and clock figures of
+the top from its tree step and the flat clock report at the tree
+(`runs/top_clock_trunk.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
-| Coverage, lines and branches | 90% | 100% and 100%, both levels | `signoff --only coverage` |
-| Partition cells | 29,000 planned | 42,219 at synthesis, 46,137 placed (4,128 hold buffers) | lane sign-off |
-| Partition utilization | 58% | 62.6% | lane sign-off |
+| Coverage, lines and branches | 90% | 100% and 100%, both levels | lane and top sign-off |
+| Partition cells | 29,000 planned | 42,074 at synthesis, 44,351 placed (2,540 hold buffers) | lane sign-off |
+| Partition utilization | 58 +/- 4% | 61.0% | `make check-targets` |
 | Partition outline | square | 105.84 um square | lane sign-off |
-| Block outline | about 5:1 | 920.16 x 159.84 um, 5.8:1 | top floorplan |
-| Partition setup, SS | 0 | +20.7 ps (func), +1,972 ps (shift) | lane sign-off |
-| Partition hold, FF | 0 | -2.9 ps (func), -69.2 ps (shift) | lane sign-off |
-| Partition core_clk arrival and skew, SS | within 595 ps from the block pin, 100 ps | 331 ps, 53 ps | lane sign-off |
-| Partition rx_clk arrival, SS | 350 ps | 217 ps | lane sign-off |
-| Top core_clk insertion, SS | 595 ps | about 890 ps at the tree (estimate) | `runs/top_final_pass.rst` |
-| Top setup, SS | 0 | -395 ps at the tree (estimate) | `runs/top_final_pass.rst` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.30% partition, top not run | lane sign-off |
+| Block outline | about 5:1 | 920.16 x 159.84 um, 5.76:1 | `make check-targets` |
+| Partition setup, SS | 0 | +39.3 ps (func), +1,918 ps (shift) | lane sign-off |
+| Partition hold | 0 | +16.2 ps SS, +7.5 ps TT, -10.9 ps FF (RAM outputs) | lane sign-off |
+| Partition core_clk arrival and skew, SS | 250 ps and 60 ps inside the partition | 313 ps, 47.7 ps | lane sign-off |
+| Partition rx_clk arrival, SS | 350 ps | 206 ps | lane sign-off |
+| Top setup | 0 | met at SS, TT and FF in both modes | top sign-off |
+| Top hold | 0 | -15 ps SS, -29 ps TT, -39 ps FF (35 scan links) | top sign-off |
+| core_clk insertion, flat, SS | 595 ps from the block pin | 702 ps (at the tree) | `make clock-report` at the tree |
+| core_clk skew, flat, SS | 100 ps | 112 ps (at the tree) | `make clock-report` at the tree |
+| ctl_clk insertion, SS | 714 ps | 650 ps (at the tree) | `make clock-report` at the tree |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 242 ps, 13 ps | `make clock-report` at the tree |
+| Static IR drop | 1.5% partition, 1.0% top | 0.24% partition, 3.4% top | lane and top sign-off |
 | Partition power, workload | | 11.9 mW | lane sign-off |
-| DRC, LVS, routing | clean | partition clean | lane sign-off |
+| DRC, LVS, routing | clean | partition clean; top LVS and routing clean | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
-| Routing layers | M1 to M5, top to M7 | partition M1 to M5 | `make check-targets` |
-| Gray bus spread and delay | 150 ps, 600 ps | 88.4 ps and 175.7 ps at SS at the tree (estimate) | `make flat-timing` on the tree databases |
+| Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
 ## Building and testing
 
@@ -104,8 +123,8 @@ lock,design,bench,mutants,coverage` on both levels, the partition through
 global placement with its placement and floorplan checks, the top's
 synthesis on the placed partition's views, and `signoff run --early` on
 both levels. It closes with a line `N passed, N failed`. On a clean
-checkout of 5c6d3f4 it passed all eight checks in 23 minutes; the checks
-are the same at this commit.
+checkout of 79e101d it passed all eight checks in about 40 minutes,
+beside the layout runs.
 
 | Target | What it builds |
 |---|---|
@@ -117,6 +136,7 @@ are the same at this commit.
 | `make check-scan`, `make check-xprop` | scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make clock-report` | flat timing of both levels in sta, and skew and insertion per clock |
 | `make check-targets` | utilization, channels, aspect, SLVT share and routing layers of a database |
+| `make eco LEVEL=...` | a timing ECO on a routed level, a corner a session on sign-off's parasitics, as a flow variant of its own |
 | `make str_lane-report`, `make diopside_str-report` | timing summaries of the placed levels |
 | `make -C tb/unit all` | the unit benches |
 | `python3 tests/gen_cases.py` | the generated test cases in `tests/cases/` |
