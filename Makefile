@@ -197,6 +197,6 @@ signoff: handoff
 route-pictures:
 	for level in str_lane diopside_str; do \
 		convert $(BUILD)/$$level/reports/asap7/$$level/base/final_routing.webp.png \
-			-resize 400x400 -colors 32 doc/images/$${level}_route.png || exit 1; \
+			-resize 1200x400 -colors 32 doc/images/$${level}_route.png || exit 1; \
 	done
 .PHONY: route-pictures

@@ -31,3 +31,6 @@ The records:
 - ``top_tree_rams.rst``: the top's tree for RAMs, clock gates and the ctl_clk bypass
 - ``top_final_pass.rst``: the top's first pass to routing
 - ``lane_first_signoff.rst``: the partition's first complete sign-off run
+- ``lane_rtl_pairing.rst``: shift registers merged into memory rows
+- ``top_clock_trunk.rst``: the top's clock trunk, ctl_clk source and hold a corner at a time
+- ``lane_second_pass.rst``: the partition's second pass to GDS

@@ -92,3 +92,33 @@ the plan's 595 ps. The trunk's share (about 292 ps to the pins) is inside
 its 345 ps; the partition's own tree, at 272 to 340 ps, is over its
 250 ps. The top's register tree spreads over about 120 ps by itself.
 Both are open.
+
+Routing and sign-off
+--------------------
+
+Global routing had no overflow (M5 14%, M6 5%, M7 0.6%). Detailed
+routing started from 1,767 violations and ended with none after
+1 h 46 min on 6 threads; for its first 45 minutes a stray router of an
+earlier run shared the folder, because stopping make had left its
+OpenROAD child running. The GDS merge first stopped on an empty
+``str_lane`` cell, and the partition's GDS is now an additional GDS of
+the top.
+
+The top's complete sign-off run on the routed top, with the views and GDS
+of the partition's second pass, passes setup at every corner in both
+modes, gate simulation, equivalence, the rtl check, LVS and routing. Its
+misses after routing:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.039 ns (at least 0), u_stage2.from_lane_second[17]$_DFF_P_/QN to u_stage1.from_lane_second[17]$_DFF_P_/SI; 35 of 6063 endpoints miss
+    fail slew/func/SS: 52 pins over; worst u_stage7.from_lane_second[12]$_DFF_P_/SI 0.5113 ns (at most 0.32)
+    fail slew/func/TT: 151.46 ps (at most 60), u_stage4.from_lane_first[19]$_DFF_P_/CLK; 59 of 1029 pins over
+    fail drop/VDD: 3.4347 % (at most 1), 24 mV at clkbuf_ram_2 (300.834, 45.09)
+
+The hold and data slew misses sit on scan links between stage flops in
+the channels, where placement parasitics read the links shorter than
+routing made them. The clock slew misses are on register-tree leaves
+whose flops spread along a channel. The IR drop is at a RAM clock driver
+that legalisation put in the channel between two RAMs, where only the
+cell rows reach.

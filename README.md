@@ -10,14 +10,13 @@ fractional-delay phase ramp. It is built on ASAP7 at a 1.0 GHz core clock
 as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 `u_lane7`) under the top `diopside_str`, which holds the 32 SRAM macros.
 
-![str_lane after routing](doc/images/str_lane_route.png)
+![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The lane partition after detailed routing: 105.84 um square, M1 to M5,
-with the lane input, RAM and carrier pins along its south edge and the
-control and test pins on its west edge. The top after placement, with the
-eight partitions along its north edge and each lane's four RAMs beneath
-it, is shown in
-[doc/images/diopside_str_place.png](doc/images/diopside_str_place.png).
+The top after detailed routing: 920.16 x 159.84 um, the eight partitions
+along the north edge as hardened blocks, each lane's four RAMs beneath it,
+and the top's own logic in the channels and the RAM row.
+The partition after routing, 105.84 um square on M1 to M5, is shown in
+[doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Status
 
@@ -67,15 +66,20 @@ Open:
   (limit 1%) at a RAM clock driver placed in the channel between two RAMs.
   The ECO stage for the timing misses (`make eco`) is written; its first
   run was stopped in detailed routing.
-- Clocks, flat: at the tree, with the previous routed partition, core_clk
-  insertion was 702 ps and skew 112 ps at SS against 595 and 100 ps. The
-  top's share to the partition pins (309 ps) is inside its 345 ps, while the
-  partition's own tree (up to 341 ps against 250) and the spread of the
-  top's register tree (about 120 ps) are not.
+- Clocks, flat, on both routed levels: core_clk insertion 647 ps at SS
+  against 595 ps. The trunk's share to the partition pins (283 ps) is
+  inside its 345 ps, while the partition's own tree (up to 326 ps against
+  250 ps) and the top's register tree (up to 647 ps) are not. Skew (86 ps),
+  ctl_clk and rx_clk insertion, the SRAM clock offsets (at most 47 ps) and
+  the Gray-bus bounds pass.
+- Flat timing on both routed levels meets setup everywhere. Its hold
+  figures fail on the top's scan links as sign-off does, and on a scan link
+  between rx_clk and core_clk flops inside the partition that the
+  functional mode holds off with scan_en low but the script still times.
 - The top's aspect is 5.76:1 against 5.2 +/- 0.5, a consequence of the
   larger partition.
 - The top's scan shift and reset simulations have not run on its routed
-  netlist, and flat timing has not run on both routed levels (see below).
+  netlist.
 - `record`: no `runs/signoff.csv` is written yet, since the layouts moved
   in every pass.
 - The testbench's run time is about 65 s against 40 s, a few mutants
@@ -85,10 +89,10 @@ Open:
 ## Targets and results
 
 Partition figures come from its complete sign-off run on the routed
-partition of this pass (`runs/lane_second_pass.rst`). Top figures come
-from the top's complete sign-off run of this pass, and clock figures of
-the top from its tree step and the flat clock report at the tree
-(`runs/top_clock_trunk.rst`).
+partition of this pass (`runs/lane_second_pass.rst`), top figures from the
+top's complete sign-off run of this pass (`runs/top_clock_trunk.rst`), and
+flat figures from `make flat-timing` and `make clock-report` on the
+netlists and parasitics of those two runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -105,10 +109,12 @@ the top from its tree step and the flat clock report at the tree
 | Partition rx_clk arrival, SS | 350 ps | 206 ps | lane sign-off |
 | Top setup | 0 | met at SS, TT and FF in both modes | top sign-off |
 | Top hold | 0 | -15 ps SS, -29 ps TT, -39 ps FF (35 scan links) | top sign-off |
-| core_clk insertion, flat, SS | 595 ps from the block pin | 702 ps (at the tree) | `make clock-report` at the tree |
-| core_clk skew, flat, SS | 100 ps | 112 ps (at the tree) | `make clock-report` at the tree |
-| ctl_clk insertion, SS | 714 ps | 650 ps (at the tree) | `make clock-report` at the tree |
-| rx_clk insertion and skew, SS | 350 ps, 80 ps | 242 ps, 13 ps | `make clock-report` at the tree |
+| core_clk insertion, flat, SS | 595 ps from the block pin | 647 ps | `make clock-report` |
+| core_clk skew, flat, SS | 100 ps | 86 ps | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 645 ps | `make clock-report` |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 222 ps, 11 ps | `make clock-report` |
+| SRAM clock offset to its lane, SS | 70 ps | at most 47 ps | `make flat-timing` |
+| Gray bus spread and delay, SS | 150 ps, 600 ps | 67 ps, 155 ps | `make flat-timing` |
 | Static IR drop | 1.5% partition, 1.0% top | 0.24% partition, 3.4% top | lane and top sign-off |
 | Partition power, workload | | 11.9 mW | lane sign-off |
 | DRC, LVS, routing | clean | partition clean; top LVS and routing clean | lane and top sign-off |
