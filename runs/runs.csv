@@ -21,3 +21,9 @@ top_tree_own_buffer,diopside_str,f9ebd43,4_cts,-484.3,-32166.8,-747.9,,,,,,12,to
 top_grt_repair,diopside_str,caaf1c6,5_1_grt,,,-674.5,0,,,,,42,top_final_pass.rst
 lane_final,str_lane,f9ebd43,6_final,20.7,,-69.2,0,0,46137,6688,62.6,150,lane_first_signoff.rst
 top_first_route,diopside_str,caaf1c6,5_2_route,,,,0,1621,,,,70,top_final_pass.rst
+top_trunk_tree,diopside_str,caaf1c6,4_cts,37.5,0.0,-6.4,,,,,,12,top_clock_trunk.rst
+lane_leaf_order_tree,str_lane,caaf1c6,4_cts,,,5.0,,,,,,6,lane_second_pass.rst
+lane_second_route,str_lane,caaf1c6,5_2_route,,,,0,0,,,,129,lane_second_pass.rst
+lane_second_signoff,str_lane,8a6572a,6_final,39.3,,-10.9,0,0,44351,6557,61.4,30,lane_second_pass.rst
+top_second_route,diopside_str,caaf1c6,5_2_route,,,,0,0,,,,106,top_clock_trunk.rst
+top_second_signoff,diopside_str,8a6572a,6_final,,,-39.0,0,,,,,,top_clock_trunk.rst

@@ -51,8 +51,10 @@ Closed:
   a time, routing with no violation, GDS. Its sign-off run passes setup at
   every corner and mode, gate simulation, equivalence, the rtl check, LVS,
   routing and power (`runs/top_clock_trunk.rst`).
-- Own checks: the partition's utilization, aspect, SLVT share and layers
-  pass on the routed partition.
+- Own checks on the routed partition: utilization (61.0%), aspect, SLVT
+  share and layers pass; every scan chain shifts (eight chains of 884 and
+  885 flops, ordered by clock leaf) and no control output is unknown after
+  reset.
 
 Open:
 
