@@ -105,9 +105,12 @@ OpenROAD child running. The GDS merge first stopped on an empty
 the top.
 
 The top's complete sign-off run on the routed top, with the views and GDS
-of the partition's second pass, passes setup at every corner in both
-modes, gate simulation, equivalence, the rtl check, LVS and routing. Its
-misses after routing:
+of the partition's second pass, passes 23 checks: setup at every corner in
+both modes (+74.2 ps at SS), gate simulation, equivalence, the rtl check,
+DRC, LVS, routing, power (224 mW) and the mutant draws (29 of 30, 16 of
+20). Structure failed on 28 unread and 9 constant AXI ports, now listed
+under [[allow]] with the interface manual's reasons. Its misses after
+routing:
 
 .. code-block:: text
 

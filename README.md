@@ -48,9 +48,12 @@ Closed:
   clock structure (a trunk to the partition pins, RAM clocks on delay lines
   set to their lane, the register tree delayed to the partitions, the
   ctl_clk source on the register tree's input), hold repaired a corner at
-  a time, routing with no violation, GDS. Its sign-off run passes setup at
-  every corner and mode, gate simulation, equivalence, the rtl check, LVS,
-  routing and power (`runs/top_clock_trunk.rst`).
+  a time, routing with no violation, GDS. Its sign-off run passes 23
+  checks: setup at every corner and mode (+74.2 ps at SS), gate
+  simulation, equivalence, the rtl check, DRC, LVS, routing, power and the
+  mutant draws (`runs/top_clock_trunk.rst`). Its structure check failed on
+  unread and constant AXI ports, which are now listed with their reasons
+  (passes in a run of that check alone).
 - Own checks on the routed partition: utilization (61.0%), aspect, SLVT
   share and layers pass; every scan chain shifts (eight chains of 884 and
   885 flops, ordered by clock leaf) and no control output is unknown after
@@ -109,7 +112,7 @@ netlists and parasitics of those two runs.
 | Partition hold | 0 | +16.2 ps SS, +7.5 ps TT, -10.9 ps FF (RAM outputs) | lane sign-off |
 | Partition core_clk arrival and skew, SS | 250 ps and 60 ps inside the partition | 313 ps, 47.7 ps | lane sign-off |
 | Partition rx_clk arrival, SS | 350 ps | 206 ps | lane sign-off |
-| Top setup | 0 | met at SS, TT and FF in both modes | top sign-off |
+| Top setup | 0 | +74.2 ps SS, +195 ps TT, +259 ps FF (func) | top sign-off |
 | Top hold | 0 | -15 ps SS, -29 ps TT, -39 ps FF (35 scan links) | top sign-off |
 | core_clk insertion, flat, SS | 595 ps from the block pin | 647 ps | `make clock-report` |
 | core_clk skew, flat, SS | 100 ps | 86 ps | `make clock-report` |
@@ -118,8 +121,8 @@ netlists and parasitics of those two runs.
 | SRAM clock offset to its lane, SS | 70 ps | at most 47 ps | `make flat-timing` |
 | Gray bus spread and delay, SS | 150 ps, 600 ps | 67 ps, 155 ps | `make flat-timing` |
 | Static IR drop | 1.5% partition, 1.0% top | 0.24% partition, 3.4% top | lane and top sign-off |
-| Partition power, workload | | 11.9 mW | lane sign-off |
-| DRC, LVS, routing | clean | partition clean; top LVS and routing clean | lane and top sign-off |
+| Power, workload | | 11.9 mW a partition, 224 mW the block | lane and top sign-off |
+| DRC, LVS, routing | clean | clean at both levels | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
