@@ -86,7 +86,8 @@ Open:
 - The top's scan shift and reset simulations have not run on its routed
   netlist.
 - `record`: no `runs/signoff.csv` is written yet, since the layouts moved
-  in every pass.
+  in every pass. The top's `levels` check follows the partition's own
+  verdict, which is not yet a pass.
 - The testbench's run time is about 65 s against 40 s, a few mutants
   survive, and three register features are checked only in the unit bench
   of the lane registers.
@@ -134,8 +135,9 @@ lock,design,bench,mutants,coverage` on both levels, the partition through
 global placement with its placement and floorplan checks, the top's
 synthesis on the placed partition's views, and `signoff run --early` on
 both levels. It closes with a line `N passed, N failed`. On a clean
-checkout of 79e101d it passed all eight checks in about 40 minutes,
-beside the layout runs.
+checkout of 01b80ca it passed all eight checks in about 25 minutes,
+beside the sign-off runs; later commits change only this file, the run
+records and the open-items list.
 
 | Target | What it builds |
 |---|---|
