@@ -72,7 +72,11 @@ foreach net [$block getNets] {
 # slew and capacitance first: hold buffers on long scan links in the top's
 # band left 22 pins over the 0.32 ns slew limit at SS
 repair_design -verbose
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# no buffer removal: removing a buffer under incremental global routing
+# stopped the top's first ECO with GRT-0703 (no route segment at the pin
+# position) when the merged route was checked
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_buffer_removal -verbose
 
 # legalise new and resized cells only
 set added {}

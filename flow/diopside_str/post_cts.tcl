@@ -1,6 +1,70 @@
 source $::env(SCAN_TCL)
 source [file join [file dirname $::env(SCAN_TCL)] clock_balance.tcl]
 
+# sites for the clock buffers placed here
+# each goes to the nearest site that stands a strap pitch inside its row
+# segment and clear of the buffers already placed. Legalised where they
+# were put, a trunk node and a repeater stood on one spot at the west end
+# of a row segment beside a RAM's halo, fed along the rails from one side
+# only, and drew 1.26% static drop (limit 1.0%); nine buffers stacked at
+# one node drew 0.64% with straps on both sides.
+set ::str_row_segments {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  lappend ::str_row_segments [list [$box yMin] [$box xMin] [$box xMax] [$row getSite]]
+}
+set ::str_clock_sites {}
+proc str_clock_site { master x y } {
+  set width [$master getWidth]
+  set separation_x [str_dbu 3.0]
+  set separation_y [str_dbu 0.6]
+  foreach margin [list [str_dbu 5.4] [str_dbu 2.0] 0] {
+    set best {}
+    set best_cost {}
+    foreach segment $::str_row_segments {
+      lassign $segment row_y row_x0 row_x1 site
+      if { abs($row_y - $y) > [str_dbu 4.0] } {
+        continue
+      }
+      set low [expr { $row_x0 + $margin }]
+      set high [expr { $row_x1 - $margin - $width }]
+      if { $low > $high } {
+        continue
+      }
+      set pitch [$site getWidth]
+      for { set k 0 } { $k < 40 } { incr k } {
+        foreach sign {1 -1} {
+          set cx [expr { min(max($x + $sign * $k * [str_dbu 1.08], $low), $high) }]
+          set cx [expr { $row_x0 + int(ceil(($cx - $row_x0) / double($pitch))) * $pitch }]
+          if { $cx > $high } {
+            continue
+          }
+          set clear 1
+          foreach taken $::str_clock_sites {
+            if { abs([lindex $taken 0] - $cx) < $separation_x && abs([lindex $taken 1] - $row_y) < $separation_y } {
+              set clear 0
+              break
+            }
+          }
+          if { !$clear } {
+            continue
+          }
+          set cost [expr { abs($cx - $x) + abs($row_y - $y) }]
+          if { $best_cost eq "" || $cost < $best_cost } {
+            set best [list $cx $row_y]
+            set best_cost $cost
+          }
+        }
+      }
+    }
+    if { $best ne "" } {
+      lappend ::str_clock_sites $best
+      return $best
+    }
+  }
+  utl::error FLW 922 "No site for a clock buffer near ([str_um $x], [str_um $y])."
+}
+
 # partition clock trunk
 # a balanced binary tree over the eight core_clk pins along the partitions'
 # south edge, each node midway between its pins, a repeater on every span
@@ -14,7 +78,7 @@ proc str_trunk_buffer { input x y } {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setLocation {*}[str_clock_site [$buffer getMaster] [expr { round($x) }] [expr { round($y) }]]
   $buffer setPlacementStatus PLACED
   lappend ::str_trunk_nets $net
   return $net
@@ -86,9 +150,23 @@ proc str_clock_buffer { master name input x y } {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setLocation {*}[str_clock_site [$buffer getMaster] [expr { round($x) }] [expr { round($y) }]]
   $buffer setPlacementStatus PLACED
   return [list $buffer $net]
+}
+
+# the taps at a trunk node hang on one buffer of their own beside it. Eight
+# taps on the node's input (18 fF of pins) made that stage 43 to 49 ps at SS
+# and put the partitions' pins 309 to 338 ps after the block pin (share 300).
+set ::str_tap_roots [dict create]
+proc str_tap_net { node } {
+  set name [$node getName]
+  if { ![dict exists $::str_tap_roots $name] } {
+    lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_tap_root_[dict size $::str_tap_roots] \
+      [[$node findITerm A] getNet] {*}[$node getLocation]] - net
+    dict set ::str_tap_roots $name $net
+  }
+  return [dict get $::str_tap_roots $name]
 }
 
 set block [ord::get_db_block]
@@ -112,7 +190,7 @@ foreach lane [str_lanes] {
   set leaf [[str_driver [[$lane findITerm core_clk] getNet]] getInst]
   set parent [[str_driver [[$leaf findITerm A] getNet]] getInst]
   set node [[str_driver [[$parent findITerm A] getNet]] getInst]
-  lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_ram_tap_$index [[$node findITerm A] getNet] \
+  lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_ram_tap_$index [str_tap_net $node] \
     {*}[$node getLocation]] - tap
   lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_ram_$index $tap $x $y] driver net
 
@@ -197,7 +275,7 @@ foreach group $::str_band_groups {
   set leaf [[str_driver [[$lane findITerm core_clk] getNet]] getInst]
   set parent [[str_driver [[$leaf findITerm A] getNet]] getInst]
   set node [[str_driver [[$parent findITerm A] getNet]] getInst]
-  lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_band_tap_$index [[$node findITerm A] getNet] \
+  lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_band_tap_$index [str_tap_net $node] \
     {*}[$node getLocation]] - tap
   [[$block findInst $name] findITerm A] connect $tap
 }
@@ -248,33 +326,76 @@ proc str_clock_sinks { net } {
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(STR_CLOCK_LAYER)
-estimate_parasitics -placement
-set step 18.0
-foreach group $::str_band_groups {
-  lassign $group lane name
-  set buffer [$block findInst $name]
-  set pins [str_clock_sinks [[$buffer findITerm Y] getNet]]
-  set lane_pin [get_pins [$lane getName]/core_clk]
-  set head [list [$buffer findITerm A]]
+
+# a delay line of whole buffers ahead of the given input pins, placed at
+# location or beside the driver, until the script's offset (ps, how much
+# earlier the pins arrive than their target) is under half a step. A line
+# that then overshoots loses its last buffer where it lands nearer without
+# it: lane 7's RAMs ended 26.3 ps late on six buffers (hold -4.3 ps at FF).
+proc str_balance { head prefix location offset_script } {
+  set step 18.0
   set count 0
   for { set round 0 } { $round < 40 } { incr round } {
+    estimate_parasitics -placement
     report_worst_slack -max
-    set offset [expr { [str_mean_arrival $lane_pin] + $internal - [str_mean_arrival $pins] }]
+    set offset [uplevel #0 $offset_script]
     if { $offset < $step / 2 } {
       break
     }
     set inserts [expr { $round == 0 ? max(1, int($offset / $step) - 1) : 1 }]
-    # the delay line stands beside the group's buffer, so that the tap
-    # drives the long wire down to the band
     for { set k 0 } { $k < $inserts } { incr k } {
-      set head [list [str_delay_ahead $head ${name}_delay_$count]]
-      [[lindex $head 0] getInst] setLocation {*}[$buffer getLocation]
+      set head [list [str_delay_ahead $head ${prefix}_$count]]
+      if { $location ne "" } {
+        [[lindex $head 0] getInst] setLocation {*}$location
+      }
       incr count
     }
-    estimate_parasitics -placement
   }
+  while { $offset < 0 && $count > 0 } {
+    set buffer [[lindex $head 0] getInst]
+    set input [[lindex $head 0] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set without [uplevel #0 $offset_script]
+    if { abs($without) < abs($offset) } {
+      set head $loads
+      incr count -1
+      set offset $without
+      continue
+    }
+    set head [list [str_delay_ahead $loads ${prefix}_[expr { $count - 1 }]]]
+    if { $location ne "" } {
+      [[lindex $head 0] getInst] setLocation {*}$location
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set offset [uplevel #0 $offset_script]
+    break
+  }
+  return [list $count $offset]
+}
+
+foreach group $::str_band_groups {
+  lassign $group lane name
+  set buffer [$block findInst $name]
+  set ::str_pins [str_clock_sinks [[$buffer findITerm Y] getNet]]
+  set ::str_lane_pin [get_pins [$lane getName]/core_clk]
+  set ::str_internal $internal
+  # the delay line stands beside the group's buffer, so that the tap
+  # drives the long wire down to the band
+  lassign [str_balance [list [$buffer findITerm A]] ${name}_delay [$buffer getLocation] {
+    expr { [str_mean_arrival $::str_lane_pin] + $::str_internal - [str_mean_arrival $::str_pins] }
+  }] count offset
   utl::info FLW 953 [format "%s: %d registers under %s, %d delay buffers, %.1f ps from the partition's registers." \
-    $name [llength $pins] [$lane getName] $count [expr { -$offset }]]
+    $name [llength $::str_pins] [$lane getName] $count [expr { -$offset }]]
 }
 
 # ctl_clk source
@@ -290,9 +411,11 @@ set distances [lmap group $::str_band_groups {
   expr { abs([lindex [[$block findInst [lindex $group 1]] getLocation] 0] - [lindex $location 0]) } }]
 set ctl_lane [lindex $::str_band_groups [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] 0]
 set tap [$block findInst clkbuf_band_tap_[lsearch -exact [str_lanes] $ctl_lane]]
-# one trunk level ahead of the tap: from the tap itself the divider's clock
-# to output and the ctl_clk tree put its registers 75 ps after the rest
-set upstream [[str_driver [[$tap findITerm A] getNet]] getInst]
+# one trunk level ahead of the node that feeds the taps: from the tap itself
+# the divider's clock to output and the ctl_clk tree put its registers 75 ps
+# after the rest
+set tap_root [[str_driver [[$tap findITerm A] getNet]] getInst]
+set upstream [[str_driver [[$tap_root findITerm A] getNet]] getInst]
 set source_net [[$upstream findITerm A] getNet]
 lassign [str_clock_buffer BUFx16f_ASAP7_75t_L clkbuf_ctl_source $source_net {*}[$upstream getLocation]] source net
 set tree_input $net
@@ -313,19 +436,11 @@ foreach name {clkbuf_ctl_divider clkbuf_ctl_bypass_0 clkbuf_ctl_bypass_1 clkbuf_
 $bypass connect $net
 set ctl_pins [all_registers -clock ctl_clk -clock_pins]
 set lane_pins [get_pins u_lane*/core_clk]
-set head [list [$source findITerm A]]
-set count 0
-for { set round 0 } { $round < 40 } { incr round } {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set offset [expr { [str_mean_arrival $lane_pins] + $internal - [str_mean_arrival $ctl_pins ctl_clk] }]
-  if { $offset < $step / 2 } {
-    break
-  }
-  set head [list [str_delay_ahead $head clkbuf_ctl_delay_$count]]
-  [[lindex $head 0] getInst] setLocation {*}[$upstream getLocation]
-  incr count
-}
+set ::str_ctl_pins $ctl_pins
+set ::str_lane_pins $lane_pins
+lassign [str_balance [list [$source findITerm A]] clkbuf_ctl_delay [$upstream getLocation] {
+  expr { [str_mean_arrival $::str_lane_pins] + $::str_internal - [str_mean_arrival $::str_ctl_pins ctl_clk] }
+}] count offset
 utl::info FLW 919 [format "ctl_clk source on %s: %d delay buffers, partition registers %.1f ps, ctl_clk registers %.1f ps." \
   [$source_net getName] $count [expr { [str_mean_arrival $lane_pins] + $internal }] \
   [str_mean_arrival $ctl_pins ctl_clk]]
@@ -335,22 +450,12 @@ utl::info FLW 919 [format "ctl_clk source on %s: %d delay buffers, partition reg
 # arrival meets the mean of the lane's registers
 foreach entry $::str_ram_drivers {
   lassign $entry lane driver ram_pins
-  set lane_pin [get_pins [$lane getName]/core_clk]
-  set head [list [$driver findITerm A]]
-  set count 0
-  for { set round 0 } { $round < 40 } { incr round } {
-    set offset [expr { [str_mean_arrival $lane_pin] + $internal - [str_mean_arrival $ram_pins] }]
-    if { $offset < $step / 2 } {
-      break
-    }
-    set inserts [expr { $round == 0 ? max(1, int($offset / $step) - 1) : 1 }]
-    for { set k 0 } { $k < $inserts } { incr k } {
-      set head [list [str_delay_ahead $head clkbuf_ram_delay_[string range [$lane getName] 6 end]_$count]]
-      incr count
-    }
-    estimate_parasitics -placement
-    report_worst_slack -max
-  }
+  set ::str_lane_pin [get_pins [$lane getName]/core_clk]
+  set ::str_pins $ram_pins
+  lassign [str_balance [list [$driver findITerm A]] clkbuf_ram_delay_[string range [$lane getName] 6 end] {} {
+    expr { [str_mean_arrival $::str_lane_pin] + $::str_internal - [str_mean_arrival $::str_pins] }
+  }] count offset
+  set lane_pin $::str_lane_pin
   utl::info FLW 921 [format "%s RAMs: %d delay buffers, offset to the partition's registers %.1f ps." \
     [$lane getName] $count [expr { [str_mean_arrival $ram_pins] - [str_mean_arrival $lane_pin] - $internal }]]
 }
