@@ -69,13 +69,17 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [str_net_pins $net]
 }
 
+# the ECO times the extracted routing as sign-off does, so its hold margin
+# is small: at the flow's 25 ps it put 266 hold buffers on the top for 197
+# endpoints whose worst was -4.3 ps at FF, and routing them took the
+# router's whole-die passes
 # slew and capacitance first: hold buffers on long scan links in the top's
 # band left 22 pins over the 0.32 ns slew limit at SS
 repair_design -verbose
 # no buffer removal: removing a buffer under incremental global routing
 # stopped the top's first ECO with GRT-0703 (no route segment at the pin
 # position) when the merged route was checked
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_buffer_removal -verbose
 
 # legalise new and resized cells only

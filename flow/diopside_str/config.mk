@@ -42,7 +42,7 @@ export STR_CTS_TCL = $(PROJECT_ROOT)/flow/diopside_str/cts.tcl
 export STR_POST_CTS_TCL = $(PROJECT_ROOT)/flow/diopside_str/post_cts.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/diopside_str/placement_search.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/diopside_str/grt.tcl
 # global routing repairs slew and timing again on its own parasitics, at the
 # slow corner alone. Without it, routing left 37 data pins over the 0.32 ns
 # slew limit at SS (place buffers driving stage flops along the band), and
