@@ -2,11 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
-# the results that sign-off judges, both as routed: the partition meets
-# timing without its ECO, and the top's ECO stopped in its setup repair
-# with GRT-0703 (runs/top_rebuild_signoff.rst)
+# the results that sign-off judges: the partition as routed, since it
+# meets timing without its ECO, and the top after its timing ECO
 SIGNED_VARIANT_str_lane = base
-SIGNED_VARIANT_diopside_str = base
+SIGNED_VARIANT_diopside_str = eco
 SIGNED = $(BUILD)/$(1)/results/asap7/$(1)/$(SIGNED_VARIANT_$(1))
 
 # abc hangs under a long temporary path
@@ -153,7 +152,9 @@ diopside_str-final: diopside_str-route
 
 str_lane-eco:
 	@+$(MAKE) --no-print-directory eco LEVEL=str_lane
-.PHONY: str_lane-eco
+diopside_str-eco: diopside_str-final
+	@+$(MAKE) --no-print-directory eco LEVEL=diopside_str
+.PHONY: str_lane-eco diopside_str-eco
 
 # continuous integration: the partition placed, checked after global
 # placement. The whole stage runs so that its stamp serves the top's
@@ -196,10 +197,10 @@ pictures:
 		doc/images/diopside_str_place.png 1200 $(PLATFORM_LEFS) $(ABSTRACT)/str_lane.lef
 .PHONY: pictures
 
-# every level from RTL to GDS, then sign-off and the project's own checks.
-# The partition is signed off first, because the top's levels check reads
-# that run.
-signoff: diopside_str-final
+# every level from RTL to GDS and the top's timing ECO, then sign-off and
+# the project's own checks. The partition is signed off first, because the
+# top's levels check reads that run.
+signoff: diopside_str-eco
 	status=0; \
 	signoff run signoff/str_lane.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/diopside_str.toml -j $(NUM_CORES) || status=1; \

@@ -2,19 +2,19 @@
 SIMCHECK = $(BUILD)/simcheck
 SIM_LANE_STAGE ?= 6_final
 SIM_TOP_STAGE ?= 6_final
-SIM_LANE_NETLIST ?= $(SIMCHECK)/str_lane_$(SIM_LANE_STAGE).v
-SIM_TOP_NETLIST ?= $(SIMCHECK)/diopside_str_$(SIM_TOP_STAGE).v
+SIM_LANE_NETLIST ?= $(SIMCHECK)/str_lane_$(SIGNED_VARIANT_str_lane)_$(SIM_LANE_STAGE).v
+SIM_TOP_NETLIST ?= $(SIMCHECK)/diopside_str_$(SIGNED_VARIANT_diopside_str)_$(SIM_TOP_STAGE).v
 
 .PHONY: check-scan check-xprop
 
-# written here rather than beside the database, so that the checks never
-# write into the flow's results
-$(SIMCHECK)/str_lane_%.v: $(call RESULTS,str_lane)/%.odb
+# the signed-off databases, written here rather than beside them, so that
+# the checks never write into the flow's results
+$(SIMCHECK)/str_lane_$(SIGNED_VARIANT_str_lane)_%.v: $(call SIGNED,str_lane)/%.odb
 	mkdir -p $(@D)
 	ODB_FILE=$< VERILOG_FILE=$@ openroad -exit -no_init -threads 1 \
 		$(FLOW_HOME)/scripts/write_verilog.tcl > $(@:.v=.log)
 
-$(SIMCHECK)/diopside_str_%.v: $(call RESULTS,diopside_str)/%.odb
+$(SIMCHECK)/diopside_str_$(SIGNED_VARIANT_diopside_str)_%.v: $(call SIGNED,diopside_str)/%.odb
 	mkdir -p $(@D)
 	ODB_FILE=$< VERILOG_FILE=$@ openroad -exit -no_init -threads 1 \
 		$(FLOW_HOME)/scripts/write_verilog.tcl > $(@:.v=.log)
