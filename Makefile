@@ -210,9 +210,9 @@ signoff: diopside_str-eco
 .PHONY: signoff
 
 # routed pictures, scaled down from the flow's own final routing image
+route_picture = convert $(BUILD)/$(1)/reports/asap7/$(1)/$(SIGNED_VARIANT_$(1))/final_routing.webp.png \
+	-resize 1200x400 -colors 32 doc/images/$(1)_route.png
 route-pictures:
-	for level in str_lane diopside_str; do \
-		convert $(BUILD)/$$level/reports/asap7/$$level/base/final_routing.webp.png \
-			-resize 1200x400 -colors 32 doc/images/$${level}_route.png || exit 1; \
-	done
+	$(call route_picture,str_lane)
+	$(call route_picture,diopside_str)
 .PHONY: route-pictures
