@@ -3,9 +3,10 @@ NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 # the results that sign-off judges: the partition as routed, since it
-# meets timing without its ECO, and the top after its timing ECO
+# meets timing without its ECO, and the top after its timing ECO and the
+# threshold swaps for slew that follow it
 SIGNED_VARIANT_str_lane = base
-SIGNED_VARIANT_diopside_str = eco
+SIGNED_VARIANT_diopside_str = eco_vt
 SIGNED = $(BUILD)/$(1)/results/asap7/$(1)/$(SIGNED_VARIANT_$(1))
 
 # abc hangs under a long temporary path
@@ -153,7 +154,7 @@ diopside_str-final: diopside_str-route
 str_lane-eco:
 	@+$(MAKE) --no-print-directory eco LEVEL=str_lane
 diopside_str-eco: diopside_str-final
-	@+$(MAKE) --no-print-directory eco LEVEL=diopside_str
+	@+$(MAKE) --no-print-directory eco-vt LEVEL=diopside_str
 .PHONY: str_lane-eco diopside_str-eco
 
 # continuous integration: the partition placed, checked after global

@@ -36,3 +36,25 @@ eco-sessions:
 	$(call eco_passed,fast)
 	$(call orfs,$(LEVEL),eco) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# slew misses left on the ECO's own routing, mended by the driver's faster
+# threshold flavour, which keeps the footprint and the routing. Its
+# results are those that sign-off judges.
+ECO_VT_VARIANT = $(ECO_VARIANT)_vt
+ECO_VT_RESULTS = $(BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/$(ECO_VT_VARIANT)
+ECO_VT_LOGS = $(BUILD)/$(LEVEL)/logs/asap7/$(LEVEL)/$(ECO_VT_VARIANT)
+.PHONY: eco-vt eco-vt-session
+
+eco-vt: eco
+	@+$(call stage,$(LEVEL),eco_vt,--after eco --setting ECO_VARIANT=$(ECO_VARIANT) \
+		--reads flow/common/eco_vt.tcl --makes 'results/asap7/$(LEVEL)/$(ECO_VT_VARIANT)/*') \
+		$(MAKE) --no-print-directory eco-vt-session
+
+eco-vt-session:
+	rm -rf $(ECO_VT_RESULTS) $(ECO_VT_LOGS)
+	$(call run,$(LEVEL),flow/common/eco_vt.tcl,eco_vt,eco_vt) FLOW_VARIANT=$(ECO_VT_VARIANT) CORNERS=slow \
+		ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef ECO_OUTPUT=6_1_fill.odb
+	grep -q '^\[INFO FLW-0946\] Threshold ECO at slow:' $(ECO_VT_LOGS)/eco_vt.log
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_1_fill.sdc
+	$(call orfs,$(LEVEL),eco_vt) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
+	cp $(ECO_VT_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_final.sdc

@@ -10,6 +10,7 @@ str_lane_route_THREADS = 12
 str_lane_finish_THREADS = 12
 str_lane_abstract_THREADS = 4
 str_lane_eco_THREADS = 4
+str_lane_eco_vt_THREADS = 4
 
 diopside_str_yosys_THREADS = 4
 diopside_str_synth_THREADS = 4
@@ -20,6 +21,7 @@ diopside_str_grt_THREADS = 12
 diopside_str_route_THREADS = 12
 diopside_str_finish_THREADS = 6
 diopside_str_eco_THREADS = 12
+diopside_str_eco_vt_THREADS = 4
 
 threads = $(or $($(1)_$(2)_THREADS),$(error no thread count for stage $(2) of $(1)))
 

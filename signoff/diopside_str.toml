@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/diopside_str/results/asap7/diopside_str/base/1_2_yosys.v"
-odb = "build/diopside_str/results/asap7/diopside_str/eco/6_final.odb"
-gds = "build/diopside_str/results/asap7/diopside_str/eco/6_final.gds"
+odb = "build/diopside_str/results/asap7/diopside_str/eco_vt/6_final.odb"
+gds = "build/diopside_str/results/asap7/diopside_str/eco_vt/6_final.gds"
 
 [[mode]]
 name = "func"
