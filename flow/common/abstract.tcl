@@ -2,7 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_GEOMETRY_TCL)
 
 # write_timing_model counts a clock port's driving cell into every arc, so
-# the views are written from constraints without one on the clock ports
+# the views are written from constraints without one on the clock ports.
+# The model sets its own input delays, and those with a reference pin are
+# left out, because once scan_clk is deleted the search that follows the
+# model aborts on them (ORD-2018).
 set source [open $::env(RESULTS_DIR)/$::env(STAGE).sdc]
 set text [read $source]
 close $source
@@ -11,6 +14,9 @@ set clock_ports [lmap {match port} $clock_ports { set port }]
 set lines {}
 foreach line [split $text \n] {
   if { [regexp {^set_driving_cell .*get_ports \{([^\}]+)\}} $line -> port] && $port in $clock_ports } {
+    continue
+  }
+  if { [string match {*-reference_pin*} $line] } {
     continue
   }
   lappend lines $line
@@ -45,6 +51,66 @@ set corner $::env(CORNERS)
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# write_timing_model takes each clock tree path from the sink that is latest
+# (or earliest) with its own clock tree path added, but writes only the delay
+# to that sink's pin. Where a partition's clock pin wins, the view leaves out
+# the partition's tree, so the paths are written again from the latency
+# report, which adds it. The report runs without derate, as the model does,
+# and after the model, because a timing update ahead of write_timing_model
+# raised every clock-to-output arc of the top's slow view by 38 ps.
+unset_timing_derate
+set tree_latency {}
+foreach {match clock port} [regexp -all -inline {create_clock -name (\S+) [^\n]*get_ports \{([^\}]+)\}} $text] {
+  if { $clock eq "scan_clk" } {
+    continue
+  }
+  with_output_to_variable report \
+    [list report_clock_latency -clocks $clock -include_internal_latency -digits 5]
+  foreach line [split $report \n] {
+    regexp {^(rise|fall) -> (rise|fall)$} $line -> source_edge sink_edge
+    if { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late] } {
+      dict set tree_latency $port $source_edge $sink_edge [list $early $late]
+    }
+  }
+}
+
+set lib $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set channel [open $lib]
+set lines [split [read $channel] \n]
+close $channel
+set pin {}
+set rewritten {}
+set result {}
+foreach line $lines {
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  if { [regexp {^\s*timing\(\)} $line] } {
+    set sense {}
+    set type {}
+  }
+  regexp {timing_sense : (\S+);} $line -> sense
+  regexp {timing_type : (\S+);} $line -> type
+  regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> sink_edge
+  if { [regexp {^(\s*values\(")([^"]*)("\);)} $line -> head old tail]
+       && [regexp {^(min|max)_clock_tree_path$} $type -> side] } {
+    set source_edge $sink_edge
+    if { $sense eq "negative_unate" } {
+      set source_edge [expr { $sink_edge eq "rise" ? "fall" : "rise" }]
+    }
+    if { ![dict exists $tree_latency $pin $source_edge $sink_edge] } {
+      utl::error FLW 908 "No clock latency for the $side $sink_edge clock tree path of $pin."
+    }
+    set new [lindex [dict get $tree_latency $pin $source_edge $sink_edge] [expr { $side eq "max" }]]
+    set line $head$new$tail
+    lappend rewritten "$pin $side $sink_edge $old to $new"
+  }
+  lappend result $line
+}
+set channel [open $lib w]
+puts -nonewline $channel [join $result \n]
+close $channel
+utl::info FLW 909 "Clock tree paths at $corner: [join $rewritten {, }]."
+
 # the partition owns its layers up to its outline, but the bloated
 # obstructions stop at its last shape and leave the margin open to the top's
 # grid, so each is widened to the whole outline.
