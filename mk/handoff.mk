@@ -6,6 +6,7 @@ HANDOFF_LOGS ?= $(BUILD)/handoff_logs
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 LANE_FINAL = $(call SIGNED,str_lane)
 TOP_FINAL = $(call SIGNED,diopside_str)
+TOP_LOGS = $(BUILD)/diopside_str/logs/asap7/diopside_str/$(SIGNED_VARIANT_diopside_str)
 LANE_VIEWS_DIR = $(BUILD)/str_lane/abstract
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _SS.spef _FF.spef _func.sdc _shift.sdc \
@@ -54,9 +55,9 @@ $(HANDOFF)/diopside_str/diopside_str.lef: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
 		$(call run,diopside_str,flow/common/abstract.tcl,handoff_abstract_$$corner) \
-			STAGE=6_final CORNERS=$$corner ABSTRACT_DIR=$(@D); \
+			FLOW_VARIANT=$(SIGNED_VARIANT_diopside_str) STAGE=6_final CORNERS=$$corner ABSTRACT_DIR=$(@D); \
 		grep -q "^\[INFO FLW-0906\] Abstract of 6_final at $$corner" \
-			$(call LOGS,diopside_str)/handoff_abstract_$$corner.log || { rm -f $@; exit 1; }; \
+			$(TOP_LOGS)/handoff_abstract_$$corner.log || { rm -f $@; exit 1; }; \
 	done
 	awk '/^  SIZE / { outline = "RECT  0 0 " $$2 " " $$4 " ;" } /^  OBS/ { obs = 1 } \
 		obs && /RECT/ { sub(/RECT.*/, outline) } { print }' $@ > $@.wide
