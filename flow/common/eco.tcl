@@ -191,6 +191,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# the database is written before extraction, which drops the router's
+# patch wires: written after it, the top's first complete ECO lost them,
+# and sign-off's routing check found 8,232 minimum-area errors on M2 to M6
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
+
 # timing on the parasitics of the new routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -203,8 +209,6 @@ report_tns
 set hold_after [sta::worst_slack -min]
 set setup_after [sta::worst_slack -max]
 
-write_db $output
-write_sdc -no_timestamp [file rootname $output].sdc
 if { $hold_after < 0 || $setup_after < 0 } {
   utl::warn FLW 945 "Timing is still missed after the ECO at $corner."
 }
