@@ -165,19 +165,14 @@ takes each 128x64 SRAM at 1.5 mW and each 64x64 at 1.0 mW.
      - Share
      - Measured (VDD, VSS)
      - Run
-     - After the rebuild
    * - ``str_lane``
      - 1.5%
-     - 0.24%, 0.24% (1.7 mV)
-     - ``lane_second_signoff``
-     - 
+     - 0.28%
+     - partition sign-off, ``runs/lane_fourth_pass.rst``
    * - ``diopside_str``
      - 1.0%
-     - 3.43%, 3.26% (24.0 mV), fails
-     - ``top_second_signoff``
-     - changes. The worst point is a RAM clock driver in the channel
-       between two RAMs, and the rebuild moves these drivers out of the
-       channels into a strip with M5 straps of its own
+     - 0.61%, 0.61% (4.3 mV), at the delay-line RAMs' own pins
+     - top sign-off of the third build, ``runs/top_third_build.rst``
 
 Clocks
 ------
@@ -215,54 +210,56 @@ taken off, and skew is the spread of mean arrivals.
      - FF
      - Limit
    * - core_clk insertion, pin to the latest register
-     - 600.4 ps
-     - 411.8 ps
-     - 595 ps, fails at SS by 5.4 ps
+     - 566.1 ps
+     - 367.0 ps
+     - 595 ps
    * - core_clk skew over all registers and SRAM clock pins
-     - 74.2 ps
-     - 79.2 ps
+     - 81.0 ps
+     - 55.0 ps
      - 100 ps
    * - core_clk to the partition pins (trunk)
-     - 309.5 to 337.8 ps
-     - 212.6 to 239.2 ps
-     - 300 ps, fails at SS
+     - 285.9 to 303.3 ps
+     - 189.8 to 204.8 ps
+     - 300 ps, lane 4 over at SS
    * - core_clk inside a partition
-     - 262.5 ps
-     - 162.0 ps
+     - 262.5 to 262.8 ps
+     - 161.9 to 162.2 ps
      - 265 ps
    * - core_clk to the top's registers
-     - 576.8 ps
-     - 375.2 ps
+     - 536.1 ps
+     - 342.3 ps
      -
    * - core_clk to the SRAM clock pins (estimate)
-     - 588.6 ps
-     - 411.8 ps
+     - 526.5 ps
+     - 340.5 ps
      -
    * - ctl_clk insertion
-     - 554.7 ps
-     - 315.6 ps
+     - 528.8 ps
+     - 304.0 ps
      - 714 ps
    * - rxN_clk insertion from the block pin
-     - 256.8 to 260.8 ps
-     - 151.4 to 152.9 ps
+     - 256.8 to 260.3 ps
+     - 151.4 to 152.7 ps
      -
    * - rxN_clk insertion inside the partition
-     - 243.2 to 244.3 ps
-     - 145.9 to 146.3 ps
+     - 243.2 to 244.2 ps
+     - 145.9 to 146.2 ps
      - 350 ps
    * - rxN_clk skew
      - 13.9 ps
      - 14.1 ps
      - 80 ps
 
-All rows come from ``make clock-report`` on the netlists and parasitics of
-the sign-off runs of the partition and the top built at commit 35ce3fb.
-The block's Liberty views,
-written by ``make handoff`` from the same layout, give core_clk a latest
-clock tree path of 395.9 ps at FF, close to the flat figure, but at SS
-321.8 ps for the rising edge and 604.6 ps for the falling one. The cause
-has not been found, so the chip's tree must be balanced from the figures
-above and not from the SS view.
+All rows come from ``make clock-report`` on the partition built at commit
+35ce3fb and the top's third build after its ECOs (commit c30714a), both
+extracted from their routed databases (``runs/top_third_build.rst``).
+The block's Liberty views give core_clk's clock tree paths without the
+5% derate that these figures carry. Views written before commit 79fdf19
+left out the partition's own tree wherever a partition pin was the
+latest sink (321.8 ps for the rising edge at SS, against 568.8 ps), and
+the views of the current layout have not yet been written, so until
+then the chip's tree must be balanced from the figures above. The
+block's views have no clock tree path for ``rx0_clk`` to ``rx7_clk``.
 
 A lane's input is timed from its rx clock at the block pin, because the
 PHY sends data and clock together. The chip must route ``rxN_clk`` and
@@ -527,29 +524,21 @@ The partition is signed off. The open items of the block, kept in
    * - Item
      - Figure
      - Run
-   * - top setup at SS
-     - -159.0 ps on 14 paths into ``u_align`` that carry hold buffers
-     - top sign-off, 35ce3fb
-   * - top hold at FF
-     - -5.2 ps on two of lane 7's RAM read address pins (-23.0 ps flat)
-     - top sign-off, ``make flat-timing``
-   * - top output hold in shift
-     - -13.6 ps at FF on 32 AXI outputs (-32.0 ps flat)
-     - top sign-off, ``make flat-timing``
-   * - top data slew
-     - 37 pins over 0.32 ns at SS, worst 0.466 ns
-     - top sign-off
-   * - top IR drop
-     - 1.28% VDD against 1.0%, at the clock trunk buffers
-     - top sign-off
-   * - core_clk trunk and insertion
-     - trunk 309.5 to 337.8 ps against 300 ps, insertion up to 600.4 ps
-       against 595 ps at SS
+   * - top routing check
+     - 8,232 minimum-area errors on M2 to M6 and 424 corner-spacing
+       errors, from router patch wires that the timing ECO dropped by
+       writing its database after extraction
+     - top sign-off of the third build, c30714a
+   * - core_clk trunk
+     - lane 4's trunk 303.3 ps against its 300 ps share at SS; insertion
+       566.1 ps passes
      - ``make clock-report``
-   * - scan shift and reset simulation of the top
-     - reset simulation of the routed netlist fails on ``scan_out``,
-       unknown after reset; scan shift not finished
-     - ``make check-scan``, ``make check-xprop``
+   * - reset simulation of the top
+     - ``scan_out`` unknown after reset, every other control output known
+     - ``make check-xprop``
+   * - hand-off views
+     - not yet written from the current layout
+     - ``make handoff``
    * - testbench time
      - 51 to 56 s against 40 s, 209 us of core time simulated
      - bench runs of the testbench of commit 746be10
@@ -580,26 +569,36 @@ What was run
      - Block
    * - complete ``signoff run``
      - run, SIGNOFF PASS
-     - run, fails (setup, hold, output hold, slew, IR drop)
+     - run on the third build after its ECOs, SIGNOFF FAIL with 26
+       checks passing; routing and DRC fail
    * - DRC, LVS, equivalence, gate simulation, power, clocks
      - pass in that run
-     - pass in that run, with the SRAM cells empty
+     - LVS, equivalence, gate simulation, power and clocks pass in that
+       run, with the SRAM cells empty; DRC fails with 4,230 markers
+       (V1 enclosure by M2, M2 and M3 corner spacing) where the ECO's
+       dropped patch wires were
    * - flat timing and clock report
      - run on both levels together at SS and FF. Hold inside the partition
        and every Gray bus pass
-     - the same run. Setup, hold and core_clk insertion fail as listed
+     - the same run on the third build after its ECOs. Flat timing passes
+       in both modes at both corners; the clock report fails on lane 4's
+       trunk share
    * - scan shift through every chain
-     - run on this pass's routed netlist, passes
-     - not run
+     - run on the routed netlist, passes
+     - run on the third build after its timing ECO, passes (57,615
+       flops, 14,480 shift cycles)
    * - four-state reset simulation
-     - run on this pass's routed netlist, passes
-     - run, fails (``scan_out`` unknown after reset)
+     - run on the routed netlist, passes
+     - run on the third build after its timing ECO, fails (``scan_out``
+       unknown after reset)
    * - own targets (utilization, outline, SLVT share, layers)
      - run, passes
-     - run, passes
+     - run on the third build after its ECOs, passes
    * - ECO for the top's timing misses
      -
-     - run, stopped with GRT-0703 in its setup repair
+     - run to completion (timing and threshold ECOs), its routing check
+       fails as above; the corrected ECO was not signed off
    * - hand-off views
      - written by ``make handoff`` from the routed results, SDC checks pass
-     - written the same way, SDC checks pass
+     - written from the build of commit 35ce3fb, SDC checks pass; not
+       written from the third build

@@ -42,3 +42,4 @@ The records:
 - ``register_groups_grid.rst``: receiver gates, the top's register groups under the partitions, the grid over the RAM row, and the timing ECO in the build
 - ``lane_fourth_pass.rst``: the partition rebuilt with shift budgets in the flow, and its passing sign-off
 - ``top_rebuild_signoff.rst``: the top rebuilt on the signed-off partition, its sign-off, flat timing, the stopped ECO and the next build at global routing
+- ``top_third_build.rst``: the top's third build with trunk taps, spread clock buffers and finer delay lines, the completed timing ECO, the threshold ECO, and the patch wires that the ECO dropped

@@ -43,3 +43,8 @@ top_rebuild_eco,diopside_str,35ce3fb,eco,-159.0,,,,,,,,5,top_rebuild_signoff.rst
 flat_rebuild,flat,35ce3fb,6_final,-159.0,,-32.0,,,,,,20,top_rebuild_signoff.rst
 top_grt_repair_shift,diopside_str,35ce3fb,5_1_grt,6.4,,,0,,,,,35,top_rebuild_signoff.rst
 top_second_build,diopside_str,1789a9e,6_final,-9.4,,-10.0,0,0,,,,120,top_rebuild_signoff.rst
+top_second_eco,diopside_str,feece62,eco,,,13.5,,0,,,,100,top_third_build.rst
+top_third_tree_wide,diopside_str,21859ab,5_1_grt,,,,2033,,,,,16,top_third_build.rst
+top_third_build,diopside_str,57c8e1d,6_final,50.5,,-8.7,0,0,,,,88,top_third_build.rst
+top_third_eco,diopside_str,c30714a,eco_vt,50.3,,4.2,0,0,,,,75,top_third_build.rst
+flat_third,flat,c30714a,eco_vt,38.1,,1.8,,,,,,25,top_third_build.rst

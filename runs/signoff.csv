@@ -1,20 +1,20 @@
 name,figure,value
 diopside_str,bench_carrier_msps,250
 diopside_str,bench_cycles,1416
-diopside_str,cell_area_um2,1011.57
+diopside_str,cell_area_um2,1069.05
 diopside_str,core_area_um2,164192
 diopside_str,die_area_um2,168941
 diopside_str,die_aspect,5.01176
 diopside_str,excepted_endpoints,28
 diopside_str,exceptions,13
-diopside_str,hold_slack_ns,-0.013585
+diopside_str,hold_slack_ns,0.004175
 diopside_str,max_delays_ns,2.5
 diopside_str,period_ns,1
-diopside_str,power_mw,225.323
-diopside_str,setup_slack_ns,-0.159013
+diopside_str,power_mw,315.216
+diopside_str,setup_slack_ns,0.050294
 diopside_str,synth_cells,2368
 diopside_str,timed_endpoints,12254
-diopside_str,wire_length_um,350261
+diopside_str,wire_length_um,354930
 str_lane,bench_carrier_msps,250
 str_lane,bench_cycles,1416
 str_lane,cell_area_um2,6401.96

@@ -12,11 +12,11 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 
 ![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The top after detailed routing, 920.16 x 183.60 um: the eight partitions
+The top after its timing ECO, 920.16 x 183.60 um: the eight partitions
 along the north edge as hardened blocks, each lane's four RAMs beneath
 them, and the top's logic in the band along the south edge with each
-lane's stages on the way to its channel (build of commit 35ce3fb). The
-partition after routing, 105.84 um square on M1 to M5, is shown in
+lane's stages on the way to its channel (third build, commit c30714a).
+The partition after routing, 105.84 um square on M1 to M5, is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Status
@@ -24,13 +24,21 @@ partition after routing, 105.84 um square on M1 to M5, is shown in
 The partition `str_lane` is signed off: `signoff run` gives SIGNOFF PASS
 with all 27 applicable checks on the partition built at commit 35ce3fb
 (run on the tree of commit 3d82aa4, `runs/lane_fourth_pass.rst`). The top
-`diopside_str` is not signed off: its sign-off run on the build of the
-same commit is SIGNOFF FAIL with 21 checks passing, and five items are
-open (`runs/top_rebuild_signoff.rst`). The RTL is frozen at commit
-caaf1c6 (Diopside-STR specification, section "Measured outline at RTL
-freeze"), and one change followed with its reason from a failing check:
-the RTL's own checks wait for the first reset (commit 8a6572a), which
-leaves the synthesized netlist byte-identical.
+`diopside_str` is not signed off. Its third build, on the second build's
+placement with the flow of commit c30714a (a new clock tree step, repair
+after global routing without buffer removal, then the timing ECO and a
+threshold ECO), passes every timing item of sign-off in both modes at SS,
+TT and FF, and slew, clocks, static IR drop, LVS and 21 more checks
+(SIGNOFF FAIL, 26 passed), but fails the routing check and DRC: the ECO
+wrote its database after extraction, which drops the router's patch
+wires, and 8,232 minimum-area errors remain, with 4,230 DRC markers in
+the same part of the band (`runs/top_third_build.rst`). The ECO now
+writes it before extraction (commit 50a26f0); that ECO's result has not
+been signed off. The RTL is frozen at commit caaf1c6 (Diopside-STR
+specification, section "Measured outline at RTL freeze"), and one change
+followed with its reason from a failing check: the RTL's own checks wait
+for the first reset (commit 8a6572a), which leaves the synthesized
+netlist byte-identical.
 
 Closed:
 
@@ -50,65 +58,68 @@ Closed:
   TT and FF in both modes, DRC, LVS, IR drop, gate simulation,
   equivalence, crossings, clocks and the outline goals pass, and its
   routed netlist shifts through all eight chains and leaves no control
-  output unknown after reset (`make check-scan`, `make check-xprop`). The shift
-  budgets of its ports are now in the flow's own constraints, which cured
-  the two hold misses in shift that the previous build left. Its build
-  from RTL to the views takes 66 min.
-- The top's floorplan at 5:1, its grid and clock trees: DRC, LVS, the
-  macros check, clock slew (37.4 ps at TT against 60), port skew and the
-  outline goals pass on the rebuilt top, and flat core_clk skew is
-  74.2 ps SS and 79.2 ps FF against 100. Every Gray pointer bus, the
-  entry data bound and the shift links between levels pass flat at SS and
-  FF. `make check-targets` passes on both levels.
+  output unknown after reset (`make check-scan`, `make check-xprop`). Its
+  build from RTL to the views takes 66 min.
+- The top's timing and power: on its third build after the ECOs,
+  sign-off's setup, hold, output hold, slew, capacitance, clocks, port
+  skew, static IR drop (0.61%), power, LVS, equivalence, gate simulation
+  and crossings pass, its routed netlist shifts through all eight chains
+  (57,615 flops, `make check-scan`), and flat timing of both levels
+  passes at SS and FF
+  in both modes, with every Gray bus, the entry data bound and every
+  shift link between levels. Flat core_clk insertion is at most 566.1 ps
+  at SS (595) and skew 81.0 ps SS, 55.0 ps FF (100).
+- The top's clock tree: the taps at each trunk node hang on a buffer of
+  their own, which took the partitions' pins 22 ps earlier; the clock
+  buffers stand on sites clear of each other, which took the static drop
+  from 1.26% at two stacked trunk buffers to 0.61%; and each delay line
+  drops an overshooting last buffer, so each lane's RAMs land within
+  7.2 ps of its registers at the tree step (26.3 ps before).
+- The timing ECO runs to completion as a stage of `make signoff`
+  (`make diopside_str-eco`): one session a corner on the flow's
+  extraction, then a threshold ECO that swaps the driver of any pin left
+  over the slew limit to a faster flavour of the same footprint.
 - Flow stages rebuild by content, with fixed thread counts
-  (`runs/build_by_content.rst`); `make handoff` writes every hand-off view
-  from the signed-off layouts.
+  (`runs/build_by_content.rst`).
 
 Open (each listed in `signoff/pending` with its figures):
 
-- Top setup at SS: -159 ps on 14 paths into `u_align`, which carry hold
-  buffers from the flow's fast-corner hold session.
-- Top hold at FF: -5.2 ps on two of lane 7's RAM address pins (-23.0 ps
-  flat), since that RAM branch lands 26 ps late at the tree step.
-- Top output hold in shift at FF: -13.6 ps on 32 AXI outputs (-32.0 ps
-  flat).
-- Top data slew: 37 pins over 0.32 ns at SS, worst 0.466 ns.
-- Top static IR drop: 1.28% VDD against 1.0% at the clock trunk buffers.
-- Clock report: the trunk takes 309.5 to 337.8 ps of its 300 ps share,
-  and lanes 2 and 3 reach 600.4 and 598.5 ps of insertion against 595.
-- The top's timing ECO stopped with GRT-0703 in its setup repair, so
-  `make signoff` judges both levels as routed.
-- The top's flow of commit 1789a9e is newer than the signed-off build: it
-  gives every functional port a shift budget and repairs slew and setup
-  again after global routing. Its routed build, judged by `signoff run
-  --only slack,electrical,clocks`, brought setup at SS to -9.4 ps (2
-  endpoints), met output hold in shift and left 8 slew pins (worst
-  0.374 ns), but missed hold by 10.0 ps at SS on 17 endpoints (a core_clk
-  to ctl_clk scan link) and by 4.3 ps at FF into lane 7's RAMs, and its
-  IR drop (`--only ir`) is 1.26% at the same trunk buffer. Its full
-  sign-off has not been run. Lane 7's RAM branch, the trunk's share and
-  the stacked trunk buffers under the IR drop are not yet changed.
-- The four-state reset simulation of the top's routed netlist fails:
-  `scan_out`, which the top's bench watches as a control output, stays
-  unknown after reset on the chains that end on top flip-flops without a
-  reset, and the specification gives it no value outside shift. The scan
-  shift simulation of the top's routed netlist has not finished in this
-  pass. The bench run time is 51 to 56 s against 40 s.
+- Top routing check and DRC: 8,232 minimum-area errors on M2 to M6
+  (6,178 on M2) and 424 corner-spacing errors in the routing check, and
+  4,230 DRC markers (4,022 of them V1 enclosure by M2, the rest M2 and M3
+  corner spacing), from the patch wires that the ECO's late database
+  write dropped. The ECO of commit 50a26f0 writes it first; its result
+  has not been signed off.
+- Clock report: lane 4's trunk takes 303.3 ps against its 300 ps share
+  (the other seven 285.9 to 295.1 ps), since the node of lanes 4 and 5
+  stands 15 um off their pins' midpoint. Three builds have missed this
+  share; the insertion itself passes.
+- The four-state reset simulation of the top's routed netlist fails on
+  `scan_out` alone, unknown after reset on the chains that end on top
+  flip-flops without a reset; the top's bench watches it as a control
+  output, the partition's as data, and the specification gives it no
+  value outside shift.
+- Hand-off views: the views now carry the partition's own tree in each
+  clock tree path (the SS view of commit 35ce3fb's layout gave 321.8 ps
+  for 568.8 ps), but `make handoff` has not been run on the current
+  layout.
+- The bench run time is 51 to 56 s against 40 s.
 
 ## Targets and results
 
 Partition figures come from its sign-off run (build of commit 35ce3fb,
 `runs/lane_fourth_pass.rst`), top figures from the top's sign-off run on
-the build of the same commit, and flat figures from `make flat-timing`
-and `make clock-report` on the two signed-off layouts
-(`runs/top_rebuild_signoff.rst`). Figures that rest on the SRAMs'
+its third build after the ECOs (commit c30714a, run on the tree of commit
+299182e), and flat figures from `make flat-timing` and `make
+clock-report` on the partition's and the top's routed databases
+(`runs/top_third_build.rst`). Figures that rest on the SRAMs'
 typical-only model are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
-| Coverage, lines and branches | 90% | 100% and 100%, both levels | sign-off runs of 35ce3fb |
+| Coverage, lines and branches | 90% | 100% and 100%, both levels | partition sign-off, top sign-off of the third build |
 | Partition cells | 29,000 planned | 42,074 at synthesis, 43,930 placed | lane sign-off |
 | Partition utilization | 58 +/- 4% | 60.0% | lane sign-off |
 | Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
@@ -116,30 +127,27 @@ typical-only model are estimates.
 | Partition setup, SS | 0 | +43.0 ps (func), +1,971 ps (shift) | lane sign-off |
 | Partition hold, SS / TT / FF | 0 | +13.3 / +9.2 / +2.4 ps (func), +1.8 ps FF (shift) | lane sign-off |
 | Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 235.5 ps mean, clock slew 55.9 ps TT | lane sign-off |
-| Top setup, SS | 0 | -159.0 ps (func), +2,521 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF | 0 | +11.3 / +8.4 / -5.2 ps (func), -13.6 ps FF (shift output) | top sign-off |
-| core_clk, block pin to partition pins, flat SS | 300 ps | 309.5 to 337.8 ps | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | 262.5 ps | `make clock-report` |
-| core_clk insertion and skew, flat SS | 595 ps, 100 ps | 577.9 to 600.4 ps, skew 74.2 ps (79.2 ps FF) | `make clock-report` |
-| ctl_clk insertion, SS | 714 ps | 554.7 ps | `make clock-report` |
+| Top setup, SS | 0 | +50.3 ps (func), +2,509 ps (shift) | top sign-off, third build |
+| Top hold, SS / TT / FF | 0 | +8.8 / +16.0 / +4.2 ps (func), +4.2 ps FF (shift) | top sign-off, third build |
+| core_clk, block pin to partition pins, flat SS | 300 ps | 285.9 to 303.3 ps (lane 4 over) | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | 262.8 ps | `make clock-report` |
+| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.1 ps, skew 81.0 ps (55.0 ps FF) | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 528.8 ps | `make clock-report` |
 | rx_clk insertion and skew, SS | 350 ps, 80 ps | 243 to 244 ps, 13.9 ps | `make clock-report` |
-| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.7 ps, 96.5 / 49.4 ps | `make flat-timing` |
+| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
 | Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
-| Shift hold between levels, SS / FF | 0 | at least 87.8 / 37.5 ps | `make flat-timing` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.28% partition, 1.28% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 11.23 mW a partition, 225.3 mW the block with its RAMs (estimate) | lane and top sign-off |
-| DRC, LVS, routing | clean | clean at both levels | lane and top sign-off |
+| Shift hold between levels, SS / FF | 0 | at least 74.7 / 24.6 ps | `make flat-timing` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.28% partition, 0.61% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 11.23 mW a partition, 315.2 mW the block with its RAMs (estimate) | lane and top sign-off |
+| DRC, LVS, routing | clean | partition clean; top LVS clean, DRC 4,230 markers and routing check 8,656 errors, from patch wires the ECO dropped | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
-The testbench changes of commit 746be10 (10% less simulated time, the
-silent lane of F2 moved into `test=align`'s first core reset) came after
-these sign-off runs, which ran the bench before them. On that bench
-(commit 519b8cc, before one added check), `signoff run --only
-bench,coverage,mutants` gave the same coverage and mutant figures at both
-levels, and on the bench of commit 746be10 `signoff run --only
-bench,gatesim` of the partition passed (bench 14 of 14, gate simulation
-20 of 20 items, on its routed netlist of this pass).
+The testbench of commit 746be10 ran in the top's sign-off run above and
+the partition's `signoff run --only bench,gatesim` (bench 14 of 14, gate
+simulation 20 of 20 items on its routed netlist). The partition's
+coverage and mutant figures come from the bench of commit 519b8cc, one
+check before it.
 
 ## Building and testing
 
@@ -158,11 +166,11 @@ eight checks in 30 min 50 s, on a machine busy with layout runs.
 | `make abstract` | the partition's LEF and slow, fast and typical Liberty views, each from a session of its own, from the routed database (`ABSTRACT_STAGE=3_place` or `5_1_grt` for an early top) |
 | `make diopside_str-final` | the top through GDS on the partition's views |
 | `make handoff` | GDS, netlist, SPEF, SDC of both modes, pin files, LEF and Liberty of both levels in `build/handoff/` |
-| `make signoff` | every level from a clean checkout, `signoff run` on both, then the checks below |
+| `make signoff` | every level from a clean checkout with the top's ECOs, `signoff run` on both, then the checks below |
 | `make check-scan`, `make check-xprop` | scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make clock-report` | flat timing of both levels in sta, and skew and insertion per clock |
 | `make check-targets` | utilization, channels, aspect, SLVT share and routing layers of a database |
-| `make eco LEVEL=...` | a timing ECO on a routed level, a corner a session on sign-off's parasitics, as a flow variant of its own |
+| `make eco LEVEL=...`, `make eco-vt LEVEL=...` | a timing ECO on a routed level, a corner a session on the flow's extraction, as a flow variant of its own, and after it the threshold ECO for slew; `make diopside_str-eco` runs both on the top |
 | `make str_lane-report`, `make diopside_str-report` | timing summaries of the placed levels |
 | `make -C tb/unit all` | the unit benches |
 | `python3 tests/gen_cases.py` | the generated test cases in `tests/cases/` |
@@ -206,6 +214,7 @@ next plain run redoes it at the fixed count.
 | finish | 12 | 6 |
 | abstract | 4 | 4 |
 | eco | 4 | 12 |
+| eco_vt | 4 | 4 |
 
 Required tools, as installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
