@@ -139,7 +139,7 @@ Sign-off of the result
 ----------------------
 
 ``signoff run signoff/diopside_str.toml -j 10 --record`` on the threshold
-ECO's result (variant ``eco_vt``, tree of commit 299182e): SIGNOFF FAIL,
+ECO's result (variant ``eco_vt``, tree of commit c30714a): SIGNOFF FAIL,
 26 checks passing, routing and DRC failing. The pending rows of setup,
 hold, output hold, slew and IR drop had nothing left under them and were
 removed before the run.

@@ -109,9 +109,10 @@ Open (each listed in `signoff/pending` with its figures):
 
 Partition figures come from its sign-off run (build of commit 35ce3fb,
 `runs/lane_fourth_pass.rst`), top figures from the top's sign-off run on
-its third build after the ECOs (commit c30714a, run on the tree of commit
-299182e), and flat figures from `make flat-timing` and `make
-clock-report` on the partition's and the top's routed databases
+its third build after the ECOs (commit c30714a, run on that tree with
+the pending rows of the items that pass removed), and flat figures from
+`make flat-timing` and `make clock-report` on the partition's and the
+top's routed databases
 (`runs/top_third_build.rst`). Figures that rest on the SRAMs'
 typical-only model are estimates.
 
