@@ -31,8 +31,8 @@ threshold ECO), passes every timing item of sign-off in both modes at SS,
 TT and FF, and slew, clocks, static IR drop, LVS and 21 more checks
 (SIGNOFF FAIL, 26 passed), but fails the routing check and DRC: the ECO
 wrote its database after extraction, which drops the router's patch
-wires, and 8,232 minimum-area errors remain, with 4,230 DRC markers in
-the same part of the band (`runs/top_third_build.rst`). The ECO now
+wires, and 8,232 minimum-area errors remain, with 4,230 DRC markers at
+the band's middle (`runs/top_third_build.rst`). The ECO now
 writes it before extraction (commit 50a26f0); that ECO's result has not
 been signed off. The RTL is frozen at commit caaf1c6 (Diopside-STR
 specification, section "Measured outline at RTL freeze"), and one change
