@@ -158,8 +158,8 @@ lock,design,bench,mutants,coverage` on both levels, the partition through
 placement with its placement and floorplan checks on the globally placed
 database, the top's synthesis on the placed partition's views, and
 `signoff run --early` on both levels. It closes with a line `N passed, N
-failed`. On a clean checkout of 1789a9e with an empty HOME it passed all
-eight checks in 30 min 50 s, on a machine busy with layout runs.
+failed`. On a clean checkout of 8b03f0a with an empty HOME it passed all
+eight checks in 24 min 44 s, on a machine busy with a layout run.
 
 | Target | What it builds |
 |---|---|
