@@ -172,8 +172,10 @@ router's patch wires. 5,277 of the routing errors lie in the band, the
 rest across the RAM row, the gap under the partitions and the channels.
 The DRC markers lie at the band's middle as well; that they share the
 cause is likely but was not shown. The ECO now writes its database before
-extraction (commit 50a26f0). That corrected ECO was started on a copy of
-this build; neither its end nor its sign-off is part of this record.
+extraction (commit 50a26f0). That corrected ECO, run on a copy of this
+build, ended as the first did (hold -8.7 to +8.1 ps at SS by estimate,
+-8.5 to +4.2 ps at FF, no routing violation, the same threshold swap of
+``place5682``); it has not been signed off.
 
 The power figure (315.2 mW, of which 176.4 mW are the 32 SRAMs by their
 typical-only view) is 90 mW above the first build's 225.3 mW; the layout
