@@ -160,7 +160,8 @@ All ports are on the south edge. N is the lane number, 0 to 7.
      - in, out
      - 8 each
      - scan_clk
-     - scan chains 0 to 7
+     - scan chains 0 to 7; ``scan_out`` is defined in shift only, and may
+       be unknown after a reset until the chain has shifted
 
 ctl_clk is core_clk divided by two on the block. The AXI4-Lite ports are
 timed against ctl_clk. An AXI master on core_clk samples ``ctl_phase`` to

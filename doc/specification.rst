@@ -565,6 +565,13 @@ All other flip-flops use a synchronous reset. At the estimated sizes a
 partition holds about 7,500 flip-flops and the top about 1,600, so a
 chain is about 7,700 flip-flops long and loads in about 39 us (estimates).
 
+``scan_out[i]`` is the output of the last flip-flop of chain i in every
+mode, and carries a defined value only in shift. The chain's last
+flip-flops may be data registers without a reset (in the top, those of
+chains 4 to 7), so after a reset ``scan_out`` need not be known until the
+chain has shifted. Outside test mode the chip does not read it, or gates
+it with ``test_mode``; the reset checks treat it as data at both levels.
+
 .. list-table:: Resets
    :header-rows: 1
 

@@ -135,7 +135,6 @@ module diopside_str_reset_tb;
   gate_watch #(.NAME("s_axi_bvalid")) u_watch_bvalid (sample, report, s_axi_bvalid);
   gate_watch #(.NAME("s_axi_arready")) u_watch_arready (sample, report, s_axi_arready);
   gate_watch #(.NAME("s_axi_rvalid")) u_watch_rvalid (sample, report, s_axi_rvalid);
-  gate_watch #(.NAME("scan_out"), .WIDTH(8)) u_watch_scan_out (sample, report, scan_out);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_watch
     gate_watch #(.NAME({"car", 8'(48 + lane), "_valid"})) u_valid (sample, report, car_valid[lane]);
@@ -143,6 +142,11 @@ module diopside_str_reset_tb;
     gate_watch #(.NAME({"car", 8'(48 + lane), "_i"}), .CONTROL(0), .WIDTH(16)) u_i (sample, report, car_i[lane]);
     gate_watch #(.NAME({"car", 8'(48 + lane), "_q"}), .CONTROL(0), .WIDTH(16)) u_q (sample, report, car_q[lane]);
   end
+
+  // the scan output is defined in shift only and may be unknown after a
+  // reset (specification, "Clocks, resets and modes"), so it is watched as
+  // data, as in the partition's reset bench
+  gate_watch #(.NAME("scan_out"), .CONTROL(0), .WIDTH(8)) u_watch_scan_out (sample, report, scan_out);
 
   // data, qualified by bvalid and rvalid
   gate_watch #(.NAME("s_axi_bresp"), .CONTROL(0), .WIDTH(2)) u_watch_bresp (sample, report, s_axi_bresp);
