@@ -11,17 +11,17 @@ supply pins are M7 straps over the whole block. The chip drives
 ``scan_clk`` in test. ctl_clk, on which the AXI4-Lite slave runs, is
 divided from core_clk inside the block.
 
-The block is not signed off. The figures below are those of the routed
-layouts of the second pass, built from RTL commit 8a6572a, and each names
-the run that measured it: ``lane_second_signoff`` and
-``top_second_signoff`` are the complete sign-off runs of the partition and
-the block (rows of the run table in ``runs/``), and ``make clock-report``,
-``make flat-timing`` and ``make check-targets`` were run on those two
-runs' netlists and extracted parasitics. The layout is being rebuilt to a
-die of about 920 x 184 um (5:1), with a taller south band and a new split
-of the core_clk insertion between the block's trunk and the partitions.
-Figures that the rebuild will change are marked as such. Figures
-that rest on the SRAMs' typical-only model are marked as estimates.
+Both levels pass sign-off (``signoff run``, SIGNOFF PASS): the partition
+as built at commit 35ce3fb, and the block's third build after its timing
+and threshold ECOs (flow of commit 50a26f0), on the tree of commit
+148a96e (``runs/top_third_signoff.rst``). The figures below come from
+those runs and from ``make clock-report``, ``make flat-timing``,
+``make check-targets``, ``make check-scan`` and ``make check-xprop`` on
+their netlists and extracted parasitics, and each names its run. One
+figure of the block's own checks is missed: lane 4's share of the
+core_clk trunk (see Clocks and Known limits). The die is 920.16 x
+183.60 um. Figures that rest on the SRAMs' typical-only model are marked
+as estimates.
 
 Outline and layers
 ------------------
@@ -171,8 +171,9 @@ takes each 128x64 SRAM at 1.5 mW and each 64x64 at 1.0 mW.
      - partition sign-off, ``runs/lane_fourth_pass.rst``
    * - ``diopside_str``
      - 1.0%
-     - 0.61%, 0.61% (4.3 mV), at the delay-line RAMs' own pins
-     - top sign-off of the third build, ``runs/top_third_build.rst``
+     - 0.615%, 0.607% (4.3 mV), at the delay-line RAMs' own pins
+     - top sign-off of the third build after its corrected ECO,
+       ``runs/top_third_signoff.rst``
 
 Clocks
 ------
@@ -251,15 +252,19 @@ taken off, and skew is the spread of mean arrivals.
      - 80 ps
 
 All rows come from ``make clock-report`` on the partition built at commit
-35ce3fb and the top's third build after its ECOs (commit c30714a), both
-extracted from their routed databases (``runs/top_third_build.rst``).
-The block's Liberty views give core_clk's clock tree paths without the
-5% derate that these figures carry. Views written before commit 79fdf19
-left out the partition's own tree wherever a partition pin was the
-latest sink (321.8 ps for the rising edge at SS, against 568.8 ps), and
-the views of the current layout have not yet been written, so until
-then the chip's tree must be balanced from the figures above. The
-block's views have no clock tree path for ``rx0_clk`` to ``rx7_clk``.
+35ce3fb and the top's third build after its corrected ECOs, both
+extracted by their sign-off runs (``runs/top_third_signoff.rst``;
+``doc/reports/clock_report.txt`` holds the report). Lane 4's trunk is
+3.3 ps over its share: each partition's delay-line RAM, whose top edge
+stands 0.88 um above the other three, cuts with its halo the rows of the
+channel under the partition's middle, where the trunk's nodes fall, so
+the nodes stand 9 to 12 um east of their points and lane 4's last trunk
+wire is the longest. The insertion and skew that the chip sees pass. The block's
+Liberty views give core_clk's clock tree paths without the 5% derate
+that these figures carry, taken from the timer's clock latency with the
+partition's own tree included. The block's views have no clock tree
+path for ``rx0_clk`` to ``rx7_clk``: the chip takes the rx insertion
+from the table above.
 
 A lane's input is timed from its rx clock at the block pin, because the
 PHY sends data and clock together. The chip must route ``rxN_clk`` and
@@ -514,8 +519,8 @@ design review, F2 and F3). Both are exercised by the testbench, F2 in
   coefficients answer SLVERR. Software loads such a lane once its PHY is
   up and keeps it out of ``LANE_ENABLE`` until then.
 
-The partition is signed off. The open items of the block, kept in
-``signoff/pending``, are these.
+Both levels are signed off. The open items, kept in ``signoff/pending``
+are these.
 
 .. list-table::
    :header-rows: 1
@@ -524,24 +529,13 @@ The partition is signed off. The open items of the block, kept in
    * - Item
      - Figure
      - Run
-   * - top routing check
-     - 8,232 minimum-area errors on M2 to M6 and 424 corner-spacing
-       errors, from router patch wires that the timing ECO dropped by
-       writing its database after extraction
-     - top sign-off of the third build, c30714a
    * - core_clk trunk
      - lane 4's trunk 303.3 ps against its 300 ps share at SS; insertion
-       566.1 ps passes
-     - ``make clock-report``
-   * - reset simulation of the top
-     - ``scan_out`` unknown after reset, every other control output known
-     - ``make check-xprop``
-   * - hand-off views
-     - not yet written from the current layout
-     - ``make handoff``
+       566.1 ps and skew 81.0 ps pass. Three builds have missed the share
+     - ``make clock-report``, ``runs/top_third_signoff.rst``
    * - testbench time
-     - 51 to 56 s against 40 s, 209 us of core time simulated
-     - bench runs of the testbench of commit 746be10
+     - 62 s against 40 s, 209 us of core time simulated
+     - both sign-off runs of ``runs/top_third_signoff.rst``
    * - surviving mutants
      - a few at both levels, each named in ``signoff/pending``
      - both sign-off runs
@@ -550,6 +544,12 @@ The partition is signed off. The open items of the block, kept in
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
+
+``scan_out`` carries the last flip-flop of each chain and is defined in
+shift only. Chains 4 to 7 end on data registers of the top without a
+reset, so after a reset those bits are unknown until the chains shift:
+the chip leaves ``scan_out`` unread outside test mode, or gates it with
+``test_mode``.
 
 The layout differs from the specification in the following places, and
 the hand-off pin files describe the layout. The lane input groups have
@@ -568,37 +568,38 @@ What was run
      - Partition
      - Block
    * - complete ``signoff run``
-     - run, SIGNOFF PASS
-     - run on the third build after its ECOs, SIGNOFF FAIL with 26
-       checks passing; routing and DRC fail
-   * - DRC, LVS, equivalence, gate simulation, power, clocks
+     - run, SIGNOFF PASS (27 checks)
+     - run on the third build after its corrected ECOs, SIGNOFF PASS
+       (29 checks)
+   * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
      - pass in that run
-     - LVS, equivalence, gate simulation, power and clocks pass in that
-       run, with the SRAM cells empty; DRC fails with 4,230 markers
-       (V1 enclosure by M2, M2 and M3 corner spacing) where the ECO's
-       dropped patch wires were
+     - pass in that run, with the SRAM cells empty; DRC on the deck's
+       354 sampled windows of 1,767
    * - flat timing and clock report
      - run on both levels together at SS and FF. Hold inside the partition
        and every Gray bus pass
-     - the same run on the third build after its ECOs. Flat timing passes
-       in both modes at both corners; the clock report fails on lane 4's
-       trunk share
+     - the same run. Flat timing passes in both modes at both corners;
+       the clock report fails on lane 4's trunk share alone
    * - scan shift through every chain
      - run on the routed netlist, passes
-     - run on the third build after its timing ECO, passes (57,615
-       flops, 14,480 shift cycles)
+     - run on the signed-off netlist, passes (57,615 flops, 14,480 shift
+       cycles)
    * - four-state reset simulation
-     - run on the routed netlist, passes
-     - run on the third build after its timing ECO, fails (``scan_out``
-       unknown after reset)
+     - run on the routed netlist, passes (12 control outputs known)
+     - run on the signed-off netlist, passes (15 control outputs known;
+       ``scan_out`` watched as data)
    * - own targets (utilization, outline, SLVT share, layers)
      - run, passes
-     - run on the third build after its ECOs, passes
+     - run on the signed-off database, passes
    * - ECO for the top's timing misses
      -
-     - run to completion (timing and threshold ECOs), its routing check
-       fails as above; the corrected ECO was not signed off
+     - run to completion (timing and threshold ECOs) as a stage of
+       ``make signoff``
    * - hand-off views
-     - written by ``make handoff`` from the routed results, SDC checks pass
-     - written from the build of commit 35ce3fb, SDC checks pass; not
-       written from the third build
+     - written by ``make handoff`` from the signed-off results, SDC
+       checks pass
+     - written by ``make handoff`` from the signed-off results, SDC
+       checks pass
+   * - ``make signoff`` from a clean checkout with an empty ``build/``
+     - started, not finished
+     - not reached

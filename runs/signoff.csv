@@ -26,7 +26,7 @@ str_lane,exceptions,18
 str_lane,hold_slack_ns,0.001751
 str_lane,max_delays_ns,3.1
 str_lane,period_ns,1
-str_lane,power_mw,11.2329
+str_lane,power_mw,15.0312
 str_lane,setup_slack_ns,0.042988
 str_lane,synth_cells,42074
 str_lane,timed_endpoints,29210
