@@ -43,3 +43,4 @@ The records:
 - ``lane_fourth_pass.rst``: the partition rebuilt with shift budgets in the flow, and its passing sign-off
 - ``top_rebuild_signoff.rst``: the top rebuilt on the signed-off partition, its sign-off, flat timing, the stopped ECO and the next build at global routing
 - ``top_third_build.rst``: the top's third build with trunk taps, spread clock buffers and finer delay lines, the completed timing ECO, the threshold ECO, and the patch wires that the ECO dropped
+- ``top_third_signoff.rst``: the corrected ECO's result signed off (SIGNOFF PASS at both levels), the power figures, the own checks on it and the trunk share's cause

@@ -31,3 +31,13 @@ The rotated RAM also failed the RAM-row test (order, channel and distance
 to its partition). Not tried on a bad input: the square-outline test, the
 core-margin test, the top's aspect-ratio test and the partition's supply
 pins on M5.
+
+The excerpt writers were each run once on a bad input in a scratch
+folder (not kept), and each stopped as below.
+
+=============================================== ======================================================================
+Fault put in                                    Output
+=============================================== ======================================================================
+a setup report whose one path has no slack line ``report_excerpts: a path in .../timing/func/SS/setup.rpt lacks its start, end, group or slack line``
+a voltage file with a letter for a Y location   ``ir_map: .../VDD.voltage.csv:2: unparsed line ['a', 'VDD', 'M1', '1.0', 'zz', '0.7']``
+=============================================== ======================================================================

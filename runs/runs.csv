@@ -48,3 +48,5 @@ top_third_tree_wide,diopside_str,21859ab,5_1_grt,,,,2033,,,,,16,top_third_build.
 top_third_build,diopside_str,57c8e1d,6_final,50.5,,-8.7,0,0,,,,88,top_third_build.rst
 top_third_eco,diopside_str,c30714a,eco_vt,50.3,,4.2,0,0,,,,75,top_third_build.rst
 flat_third,flat,c30714a,eco_vt,38.1,,1.8,,,,,,25,top_third_build.rst
+top_third_signoff,diopside_str,50a26f0,6_final,50.3,,4.2,,0,,,,78,top_third_signoff.rst
+lane_fourth_resignoff,str_lane,35ce3fb,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,23,top_third_signoff.rst

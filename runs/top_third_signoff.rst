@@ -77,3 +77,85 @@ partition counted with the 11.23 mW of its own sign-off run (eight times,
 89.9 mW). The first build's run took the partitions' power only from
 their Liberty views, which carry none. 315.2 less 225.3 is 89.9 mW. The
 top's own cells take 4.9 mW.
+
+The partition on the same tree
+------------------------------
+
+``signoff run signoff/str_lane.toml`` on the tree of commit 148a96e
+(partition built at commit 35ce3fb, the build that the top's views come
+from) passed every check but ``record``:
+
+::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail power_mw: 15.031, recorded as 11.233 (within 0.225)
+
+The partition's power is that of ``u_lane0`` in the top's
+``test=workload`` run. Since the recorded run the testbench writes the
+coefficients of lanes that start later while the others run, so the run
+is shorter (22,680 ns, was 23,448 ns) and more of it streams: 340.9 nJ in
+the run (was 263.4 nJ), of which combinational 4.96 mW (was 2.25) and
+switching 5.11 mW (was 3.25). The layout is the same. The run was
+repeated with ``--record`` on the tree of commit bf59be5:
+SIGNOFF PASS, 27 checks, 23 minutes, and ``runs/signoff.csv`` took
+15.0312 mW; no other figure moved. Worst slacks: setup +43.0 ps func SS,
+hold +13.3 / +9.2 / +2.4 ps func SS / TT / FF, +1.8 ps shift FF; DRC
+clean on 36 of 121 windows.
+
+Since the top counts each partition with its own run's power, the top's
+sign-off was then repeated with ``--record`` as well (below).
+
+Own checks on this layout
+-------------------------
+
+- ``make flat-timing``: passes in both modes at SS and FF, the same
+  figures as ``top_third_build.rst`` (func setup +38.1 ps SS, hold
+  +4.2 ps FF core_clk and +10.1 ps SS ctl_clk, shift hold +1.8 ps FF,
+  shift links between levels at least 74.7 / 24.6 ps, Gray spread up to
+  57.9 / 31.6 ps and delay 96.5 / 49.4 ps, entry data 218.1 /
+  111.5 ps). ``doc/reports/flat_timing.txt`` holds the report.
+- ``make clock-report``: fails on lane 4's trunk alone, 303.3 ps against
+  300 (``doc/reports/clock_report.txt``).
+- ``make check-xprop``: passes at both levels, RTL and routed netlists
+  (top: 15 control outputs known after reset). The specification now
+  states that ``scan_out`` is defined in shift only, and the top's bench
+  watches it as data, as the partition's does (commit 148a96e); before,
+  it failed on ``scan_out`` alone.
+- ``make check-scan``: passes on the signed-off netlists (partition
+  7,074 flops in 1,834 shift cycles, top 57,615 flops).
+- ``make check-targets LEVEL=both``: passes (partition 59.6%, top 5.01:1,
+  widest channel 8.92 um, no SLVT, highest layers M5 and M7).
+- ``make handoff``: writes every view of both levels from the signed-off
+  results, and the four SDC files read back cleanly. The top's core_clk
+  clock tree paths at SS are 286.4 ps (rise) rewritten to 533.5 ps, with
+  the partition's own tree, without derate.
+
+Lane 4's trunk share
+--------------------
+
+In the top's own SS session (a probe on the ECO database, not kept), lane
+4's partition pin arrives 17.4 ps after lane 3's:
+
+::
+
+  lane  0      1      2      3      4      5      6      7
+  pin   310.7  307.0  308.6  304.9  322.3  314.1  310.7  307.6 ps
+
+Every trunk node and repeater is placed 9 to 12 um east of the point it
+asks for. The nodes fall over the middle of each partition, where the
+partition's delay-line RAM (``u_dlyN``) stands with its top edge at
+71.2 um against 70.32 um for the other three RAMs; its 2 um halo cuts all
+four rows of the channel under the partitions (72.36 to 73.17 um) between
+516.78 and 529.2 um under lane 4. The clock-site rule keeps a buffer
+5.4 um inside its row segment, so the node of lanes 4 and 5, asked at
+525.96 um, lands at 537.84 um, 3 um clear of the repeater ahead of it.
+Lane 4's last trunk wire then runs 72 um east to west and reaches its pin
+buffer with 72 ps of slew (lane 2, placed alike, 59 ps), and the east
+half of the trunk runs about 6 ps behind the west from the first repeater
+on. The trunk buffers are BUFx16f in LVT; the flavours of the same
+footprint in SLVT are not loaded in the flow (a threshold swap on the
+probe found no master), so the routed database cannot be mended by a
+swap. This is the third build to miss the share; the cure lies in the
+floorplan (the delay-line RAMs at the other RAMs' top edge, so the
+channel's rows run unbroken), which means a new build of the top from
+its floorplan, and was not started.
