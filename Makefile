@@ -199,15 +199,45 @@ pictures:
 .PHONY: pictures
 
 # every level from RTL to GDS and the top's timing ECO, then sign-off and
-# the project's own checks. The partition is signed off first, because the
-# top's levels check reads that run.
-signoff: diopside_str-eco
-	status=0; \
-	signoff run signoff/str_lane.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/diopside_str.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-xprop flat-timing clock-report check-targets || status=1; \
+# the project's own checks, in three phases so that the machine stays busy:
+# - the partition's sign-off beside the top's build, since the top's levels
+#   check reads that run and the top's build reads only the partition's views
+# - the top's sign-off beside the scan shift, reset and targets checks, which
+#   read the flow's databases
+# - flat timing, the clock report and the hand-off views, which read the
+#   top's sign-off extraction
+# Each sign-off run writes its log to build/signoff_logs, and its last lines
+# are printed when it ends. A failed build stops the target; a failed check
+# lets the others run and fails it at the end.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+LANE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 11
+signoff_bg = { signoff run signoff/$(1).toml -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).rc; } &
+signoff_end = tail -n 4 $(SIGNOFF_LOGS)/$(1).log; [ "$$(cat $(SIGNOFF_LOGS)/$(1).rc)" = 0 ] || status=1
+# make -n prints the stages that would run and runs no check, as stage.py
+# reads the flags
+dry_run = $(and $(filter-out -% %=%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
+signoff:
+	@+$(if $(dry_run),$(MAKE) --no-print-directory diopside_str-eco; \
+	echo "signoff: then sign-off of both levels and the own checks",status=0; \
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory abstract || exit 1; \
+	echo "signoff: str_lane sign-off beside the top's build"; \
+	$(call signoff_bg,str_lane,$(LANE_SIGNOFF_JOBS)) lane=$$!; \
+	$(MAKE) --no-print-directory diopside_str-eco || status=2; \
+	wait $$lane; $(call signoff_end,str_lane); \
+	[ $$status != 2 ] || exit 1; \
+	echo "signoff: diopside_str sign-off beside the scan and reset simulations and the targets"; \
+	$(call signoff_bg,diopside_str,$(TOP_SIGNOFF_JOBS)) top=$$!; \
+	$(MAKE) --no-print-directory -k check-scan check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-targets LEVEL=both || status=1; \
+	wait $$top; $(call signoff_end,diopside_str); \
+	echo "signoff: flat timing and clock report on the top's sign-off extraction and the hand-off views"; \
+	$(MAKE) --no-print-directory -k flat-timing clock-report FLAT_JOBS=4 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	echo "signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status)
 .PHONY: signoff
 
 # routed pictures, scaled down from the flow's own final routing image

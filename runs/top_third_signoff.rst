@@ -103,7 +103,9 @@ hold +13.3 / +9.2 / +2.4 ps func SS / TT / FF, +1.8 ps shift FF; DRC
 clean on 36 of 121 windows.
 
 Since the top counts each partition with its own run's power, the top's
-sign-off was then repeated with ``--record`` as well (below).
+sign-off was then started again with ``--record`` on the tree of commit
+bf59be5; that run was cut off with the machine before its end, so the
+top's recorded power (315.2 mW) still counts each partition at 11.23 mW.
 
 Own checks on this layout
 -------------------------

@@ -12,41 +12,44 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 
 ![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The top after its timing ECO, 920.16 x 183.60 um: the eight partitions
-along the north edge as hardened blocks, each lane's four RAMs beneath
-them, and the top's logic in the band along the south edge with each
-lane's stages on the way to its channel (third build, commit c30714a).
+The top as signed off, 920.16 x 183.60 um: the eight partitions along
+the north edge as hardened blocks, each lane's four RAMs beneath them,
+and the top's logic in the band along the south edge with each lane's
+stages on the way to its channel (third build after its timing and
+threshold ECOs, flow of commit 50a26f0).
 The partition after routing, 105.84 um square on M1 to M5, is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Status
 
-The partition `str_lane` is signed off: `signoff run` gives SIGNOFF PASS
-with all 27 applicable checks on the partition built at commit 35ce3fb
-(run on the tree of commit 3d82aa4, `runs/lane_fourth_pass.rst`). The top
-`diopside_str` is not signed off. Its third build, on the second build's
-placement with the flow of commit c30714a (a new clock tree step, repair
-after global routing without buffer removal, then the timing ECO and a
-threshold ECO), passes every timing item of sign-off in both modes at SS,
-TT and FF, and slew, clocks, static IR drop, LVS and 21 more checks
-(SIGNOFF FAIL, 26 passed), but fails the routing check and DRC: the ECO
-wrote its database after extraction, which drops the router's patch
-wires, and 8,232 minimum-area errors remain, with 4,230 DRC markers at
-the band's middle (`runs/top_third_build.rst`). The ECO now
-writes it before extraction (commit 50a26f0); that ECO's result has not
-been signed off. The RTL is frozen at commit caaf1c6 (Diopside-STR
-specification, section "Measured outline at RTL freeze"), and one change
-followed with its reason from a failing check: the RTL's own checks wait
-for the first reset (commit 8a6572a), which leaves the synthesized
-netlist byte-identical.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for the
+partition `str_lane` (27 checks, build of commit 35ce3fb) and for the
+top `diopside_str` (29 checks, third build after its timing and
+threshold ECOs, flow of commit 50a26f0), the partition on the tree of
+commit bf59be5 and the top on that of commit 8232e18, both with
+`--record` (`runs/top_third_signoff.rst`). The own checks
+pass on those results except one: flat timing of both levels in both
+modes at SS and FF, the scan shift through every chain, the four-state
+reset simulation, the own targets and the hand-off views pass, and the
+clock report fails on lane 4's share of the core_clk trunk alone
+(303.3 ps against 300 ps; three builds have missed it). One `make
+signoff` from a clean checkout with an empty `build/` has not yet run to
+its end, so release 1.0 is not declared, and the build folder of these
+figures is gone with the machine that held it; the build from empty runs
+again. The RTL is frozen at commit
+caaf1c6 (Diopside-STR specification, section "Measured outline at RTL
+freeze"), and one change followed with its reason from a failing check:
+the RTL's own checks wait for the first reset (commit 8a6572a), which
+leaves the synthesized netlist byte-identical.
 
 Closed:
 
 - Specification, interface manual, reference model, integration notes and
   review table (`doc/`, `model/`). The specification settles a slip
-  pending when the Gardner loop is turned off and the order of `TAU_INIT`
-  against the loop enable, and the manual gives the outcome of every
-  register write that meets a hardware event.
+  pending when the Gardner loop is turned off, the order of `TAU_INIT`
+  against the loop enable, and that `scan_out` is defined in shift only,
+  and the manual gives the outcome of every register write that meets a
+  hardware event.
 - Full-size RTL of both levels. The ten testbench runs pass bit for bit
   against the model at both levels, with 100% of lines and branches, and
   the mutant draws meet their bars (top 29 of 30 and 19 of 20, partition
@@ -54,101 +57,103 @@ Closed:
   block's bins between old and new coefficients are tested. Exit criterion
   3 (`test=align`) passes on RTL and in sign-off's gate simulation of both
   levels' routed netlists.
-- The partition (`runs/lane_fourth_pass.rst`): every timing item at SS,
-  TT and FF in both modes, DRC, LVS, IR drop, gate simulation,
-  equivalence, crossings, clocks and the outline goals pass, and its
-  routed netlist shifts through all eight chains and leaves no control
-  output unknown after reset (`make check-scan`, `make check-xprop`). Its
+- The partition (`runs/lane_fourth_pass.rst`, signed off again in
+  `runs/top_third_signoff.rst`): every timing item at SS, TT and FF in
+  both modes, DRC, LVS, IR drop, gate simulation, equivalence, crossings,
+  clocks and the outline goals pass, and its routed netlist shifts through
+  all eight chains and leaves no control output unknown after reset. Its
   build from RTL to the views takes 66 min.
-- The top's timing and power: on its third build after the ECOs,
-  sign-off's setup, hold, output hold, slew, capacitance, clocks, port
-  skew, static IR drop (0.61%), power, LVS, equivalence, gate simulation
-  and crossings pass, its routed netlist shifts through all eight chains
-  (57,615 flops, `make check-scan`), and flat timing of both levels
-  passes at SS and FF
-  in both modes, with every Gray bus, the entry data bound and every
-  shift link between levels. Flat core_clk insertion is at most 566.1 ps
-  at SS (595) and skew 81.0 ps SS, 55.0 ps FF (100).
-- The top's clock tree: the taps at each trunk node hang on a buffer of
-  their own, which took the partitions' pins 22 ps earlier; the clock
-  buffers stand on sites clear of each other, which took the static drop
-  from 1.26% at two stacked trunk buffers to 0.61%; and each delay line
-  drops an overshooting last buffer, so each lane's RAMs land within
-  7.2 ps of its registers at the tree step (26.3 ps before).
+- The top (`runs/top_third_signoff.rst`): setup, hold, output hold, slew,
+  capacitance, clocks, port skew, static IR drop (0.615%), routing, DRC,
+  LVS, equivalence, gate simulation, crossings and power pass in
+  sign-off; its routed netlist shifts through all eight chains (57,615
+  flops) and leaves no control output unknown after reset; flat timing
+  of both levels passes at SS and FF in both modes, with every Gray bus,
+  the entry data bound and every shift link between levels. Flat
+  core_clk insertion is at most 566.1 ps at SS (595) and skew 81.0 ps SS,
+  55.0 ps FF (100).
+- The top's clock tree (`runs/top_third_build.rst`): the taps at each
+  trunk node hang on a buffer of their own, the clock buffers stand on
+  sites clear of each other (static drop 1.26% to 0.61%), and each delay
+  line drops an overshooting last buffer.
 - The timing ECO runs to completion as a stage of `make signoff`
   (`make diopside_str-eco`): one session a corner on the flow's
-  extraction, then a threshold ECO that swaps the driver of any pin left
-  over the slew limit to a faster flavour of the same footprint.
+  extraction, writing its database before extraction (which drops the
+  router's patch wires), then a threshold ECO that swaps the driver of any
+  pin left over the slew limit to a faster flavour of the same footprint.
+- Hand-off views of both levels from the signed-off results (`make
+  handoff`), with the clock tree paths of the partition's own tree.
 - Flow stages rebuild by content, with fixed thread counts
   (`runs/build_by_content.rst`).
 
 Open (each listed in `signoff/pending` with its figures):
 
-- Top routing check and DRC: 8,232 minimum-area errors on M2 to M6
-  (6,178 on M2) and 424 corner-spacing errors in the routing check, and
-  4,230 DRC markers (4,022 of them V1 enclosure by M2, the rest M2 and M3
-  corner spacing), from the patch wires that the ECO's late database
-  write dropped. The ECO of commit 50a26f0 writes it first; its result
-  has not been signed off.
 - Clock report: lane 4's trunk takes 303.3 ps against its 300 ps share
-  (the other seven 285.9 to 295.1 ps), since the node of lanes 4 and 5
-  stands 15 um off their pins' midpoint. Three builds have missed this
-  share; the insertion itself passes.
-- The four-state reset simulation of the top's routed netlist fails on
-  `scan_out` alone, unknown after reset on the chains that end on top
-  flip-flops without a reset; the top's bench watches it as a control
-  output, the partition's as data, and the specification gives it no
-  value outside shift.
-- Hand-off views: the views now carry the partition's own tree in each
-  clock tree path (the SS view of commit 35ce3fb's layout gave 321.8 ps
-  for 568.8 ps), but `make handoff` has not been run on the current
-  layout.
-- The bench run time is 51 to 56 s against 40 s.
+  (the other seven 285.9 to 295.1 ps). Each partition's delay-line RAM
+  stands 0.88 um above the other three, and its halo cuts the rows of the
+  channel under the partition's middle, where every trunk node falls, so
+  the nodes stand 9 to 12 um east of their points. Three builds have
+  missed this share; the cure is in the floorplan. Insertion and skew
+  pass.
+- `make signoff` from a clean checkout with an empty `build/` has not run
+  to its end: two attempts were cut off with the machine, and the build
+  folder went with the second. The build from an empty `build/` runs
+  again on a clone of commit 6f59cc6. The top's recorded power still
+  counts each partition at its older 11.23 mW, so the top's next run
+  is made with `--record`.
+- The bench run time is 62 s against 40 s.
+- Mutant survivors at both levels (the bars are met) and three register
+  corner cases that no bench run reaches, checked in the unit bench.
 
 ## Targets and results
 
-Partition figures come from its sign-off run (build of commit 35ce3fb,
-`runs/lane_fourth_pass.rst`), top figures from the top's sign-off run on
-its third build after the ECOs (commit c30714a, run on that tree with
-the pending rows of the items that pass removed), and flat figures from
-`make flat-timing` and `make clock-report` on the partition's and the
-top's routed databases
-(`runs/top_third_build.rst`). Figures that rest on the SRAMs'
-typical-only model are estimates.
+Figures come from the sign-off runs of the partition on the tree of
+commit bf59be5 and of the top on that of commit 8232e18 (partition built
+at commit 35ce3fb, top's third build after its ECOs with the flow of
+commit 50a26f0; `runs/top_third_signoff.rst`), and
+flat figures from `make flat-timing` and `make clock-report` on those
+runs' netlists and extraction. Figures that rest on the SRAMs'
+typical-only model are estimates. `doc/reports/` holds excerpts of these
+runs: the worst setup and hold path of each path group by mode and
+level, the flat timing report and the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
-| Coverage, lines and branches | 90% | 100% and 100%, both levels | partition sign-off, top sign-off of the third build |
+| Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
 | Partition cells | 29,000 planned | 42,074 at synthesis, 43,930 placed | lane sign-off |
-| Partition utilization | 58 +/- 4% | 60.0% | lane sign-off |
+| Partition utilization | 58 +/- 4% | 59.6% | `make check-targets` |
 | Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
 | Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 920.16 x 183.60 um, 5.01:1, 168,941 um2 | top sign-off goals |
-| Partition setup, SS | 0 | +43.0 ps (func), +1,971 ps (shift) | lane sign-off |
+| Partition setup, SS | 0 | +43.0 ps (func), +2,460 ps (shift) | lane sign-off |
 | Partition hold, SS / TT / FF | 0 | +13.3 / +9.2 / +2.4 ps (func), +1.8 ps FF (shift) | lane sign-off |
 | Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 235.5 ps mean, clock slew 55.9 ps TT | lane sign-off |
-| Top setup, SS | 0 | +50.3 ps (func), +2,509 ps (shift) | top sign-off, third build |
-| Top hold, SS / TT / FF | 0 | +8.8 / +16.0 / +4.2 ps (func), +4.2 ps FF (shift) | top sign-off, third build |
+| Top setup, SS | 0 | +50.3 ps (func), +2,509 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF | 0 | +8.8 / +16.0 / +4.2 ps (func), +4.2 ps FF (shift) | top sign-off |
+| Top clock slew, TT | 60 ps | 35.7 ps | top sign-off |
 | core_clk, block pin to partition pins, flat SS | 300 ps | 285.9 to 303.3 ps (lane 4 over) | `make clock-report` |
 | core_clk, partition pin to registers, flat SS | 265 ps | 262.8 ps | `make clock-report` |
 | core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.1 ps, skew 81.0 ps (55.0 ps FF) | `make clock-report` |
 | ctl_clk insertion, SS | 714 ps | 528.8 ps | `make clock-report` |
 | rx_clk insertion and skew, SS | 350 ps, 80 ps | 243 to 244 ps, 13.9 ps | `make clock-report` |
+| Flat setup and hold, func, SS / FF | 0 | setup +38.1 ps SS, hold +4.2 ps FF (core_clk), +10.1 ps SS (ctl_clk) | `make flat-timing` |
 | Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
 | Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
 | Shift hold between levels, SS / FF | 0 | at least 74.7 / 24.6 ps | `make flat-timing` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.28% partition, 0.61% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 11.23 mW a partition, 315.2 mW the block with its RAMs (estimate) | lane and top sign-off |
-| DRC, LVS, routing | clean | partition clean; top LVS clean, DRC 4,230 markers and routing check 8,656 errors, from patch wires the ECO dropped | lane and top sign-off |
+| Static IR drop | 1.5% partition, 1.0% top | 0.28% partition, 0.615% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.03 mW a partition; 315.2 mW the block with its RAMs (estimate), which counts each partition at 11.23 mW, the figure of its run before the bench changed | lane and top sign-off |
+| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
-The testbench of commit 746be10 ran in the top's sign-off run above and
-the partition's `signoff run --only bench,gatesim` (bench 14 of 14, gate
-simulation 20 of 20 items on its routed netlist). The partition's
-coverage and mutant figures come from the bench of commit 519b8cc, one
-check before it.
+![static IR drop of the top, VDD above VSS](doc/images/diopside_str_ir.png)
+
+Static IR drop of the top in its sign-off run, VDD above VSS, from no
+drop (blue) to the worst 4.31 mV (red), each pin drawn over 5 x 5 pixels
+(`make excerpts`, `scripts/ir_map.py`). The red and orange points are
+the single pins that sign-off's drop analysis gives each partition and
+RAM, at the middle of its outline.
 
 ## Building and testing
 
@@ -167,10 +172,11 @@ eight checks in 24 min 44 s, on a machine busy with a layout run.
 | `make abstract` | the partition's LEF and slow, fast and typical Liberty views, each from a session of its own, from the routed database (`ABSTRACT_STAGE=3_place` or `5_1_grt` for an early top) |
 | `make diopside_str-final` | the top through GDS on the partition's views |
 | `make handoff` | GDS, netlist, SPEF, SDC of both modes, pin files, LEF and Liberty of both levels in `build/handoff/` |
-| `make signoff` | every level from a clean checkout with the top's ECOs, `signoff run` on both, then the checks below |
+| `make signoff` | every level from a clean checkout with the top's ECOs, `signoff run` on both, then the checks below: the partition's sign-off beside the top's build, the top's beside `check-scan`, `check-xprop` and `check-targets LEVEL=both`, then `flat-timing`, `clock-report` and `handoff`, which read the top's sign-off extraction; logs in `build/signoff_logs/` |
 | `make check-scan`, `make check-xprop` | scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make clock-report` | flat timing of both levels in sta, and skew and insertion per clock |
 | `make check-targets` | utilization, channels, aspect, SLVT share and routing layers of a database |
+| `make excerpts EXCERPT_RUN=...` | `doc/reports/` (worst paths by path group and mode, flat timing and clock reports) and the IR map, from the runs in `build/signoff/` |
 | `make eco LEVEL=...`, `make eco-vt LEVEL=...` | a timing ECO on a routed level, a corner a session on the flow's extraction, as a flow variant of its own, and after it the threshold ECO for slew; `make diopside_str-eco` runs both on the top |
 | `make str_lane-report`, `make diopside_str-report` | timing summaries of the placed levels |
 | `make -C tb/unit all` | the unit benches |
