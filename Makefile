@@ -212,7 +212,10 @@ pictures:
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 LANE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 11
-signoff_bg = { signoff run signoff/$(1).toml -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+# flags of each level's run, such as --record where the figures are known to move
+LANE_SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_FLAGS ?=
+signoff_bg = { signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/$(1).rc; } &
 signoff_end = tail -n 4 $(SIGNOFF_LOGS)/$(1).log; [ "$$(cat $(SIGNOFF_LOGS)/$(1).rc)" = 0 ] || status=1
 # make -n prints the stages that would run and runs no check, as stage.py
@@ -224,12 +227,12 @@ signoff:
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory abstract || exit 1; \
 	echo "signoff: str_lane sign-off beside the top's build"; \
-	$(call signoff_bg,str_lane,$(LANE_SIGNOFF_JOBS)) lane=$$!; \
+	$(call signoff_bg,str_lane,$(LANE_SIGNOFF_JOBS),$(LANE_SIGNOFF_FLAGS)) lane=$$!; \
 	$(MAKE) --no-print-directory diopside_str-eco || status=2; \
 	wait $$lane; $(call signoff_end,str_lane); \
 	[ $$status != 2 ] || exit 1; \
 	echo "signoff: diopside_str sign-off beside the scan and reset simulations and the targets"; \
-	$(call signoff_bg,diopside_str,$(TOP_SIGNOFF_JOBS)) top=$$!; \
+	$(call signoff_bg,diopside_str,$(TOP_SIGNOFF_JOBS),$(TOP_SIGNOFF_FLAGS)) top=$$!; \
 	$(MAKE) --no-print-directory -k check-scan check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-targets LEVEL=both || status=1; \
 	wait $$top; $(call signoff_end,diopside_str); \
