@@ -10,7 +10,7 @@ diopside_str,exceptions,13
 diopside_str,hold_slack_ns,0.004175
 diopside_str,max_delays_ns,2.5
 diopside_str,period_ns,1
-diopside_str,power_mw,315.216
+diopside_str,power_mw,345.603
 diopside_str,setup_slack_ns,0.050294
 diopside_str,synth_cells,2368
 diopside_str,timed_endpoints,12254
