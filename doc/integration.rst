@@ -11,64 +11,68 @@ supply pins are M7 straps over the whole block. The chip drives
 ``scan_clk`` in test. ctl_clk, on which the AXI4-Lite slave runs, is
 divided from core_clk inside the block.
 
-Both levels pass sign-off (``signoff run``, SIGNOFF PASS): the partition
-as built at commit 35ce3fb, and the block's third build after its timing
-and threshold ECOs (flow of commit 50a26f0), on the tree of commit
-148a96e (``runs/top_third_signoff.rst``). The figures below come from
-those runs and from ``make clock-report``, ``make flat-timing``,
-``make check-targets``, ``make check-scan`` and ``make check-xprop`` on
-their netlists and extracted parasitics, and each names its run. One
-figure of the block's own checks is missed: lane 4's share of the
-core_clk trunk (see Clocks and Known limits). The die is 920.16 x
-183.60 um. Figures that rest on the SRAMs' typical-only model are marked
-as estimates.
+Both levels pass sign-off (``signoff run``, SIGNOFF PASS with 28 checks
+for the partition and 29 for the block). Both were built from an empty
+build folder and signed off by ``make signoff`` at commit fc16573, the
+block's run with ``--record`` (``runs/clean_build_signoff.rst``). The
+block's layout is that of its third build after the timing and threshold
+ECOs (``runs/top_third_signoff.rst``). Every stage key of the rebuild
+equals that build's, the ECOs made the same changes, and every recorded
+figure but the power is the same. The sign-off figures below come from
+the runs of the current build. The clock and flat timing figures come
+from ``make clock-report`` and ``make flat-timing`` on the third build's
+sign-off extraction, and the places of pins and macros were read from
+the routed database on which the current build was signed off. Each
+figure names its run. One figure of the block's own checks is missed:
+lane 4's share of the core_clk trunk (see Clocks and Known limits).
+Figures that rest on the SRAMs' typical-only model are marked as
+estimates.
 
 Outline and layers
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 30 20 25
+   :widths: 25 50 25
 
    * - Item
-     - Current
-     - Run
-     - After the rebuild
+     - Value
+     - Source
    * - Block outline
-     - 920.16 x 159.84 um, 147,078 um2, aspect 5.76
-     - ``top_second_signoff``
-     - changes to about 920 x 184 um. The goals are at most 178,000 um2
-       and an aspect of 4.75 to 5.25
+     - 920.16 x 183.60 um, 168,941 um2, aspect 5.01. The goals are at
+       most 178,000 um2 and an aspect of 4.75 to 5.25
+     - block sign-off, ``runs/clean_build_signoff.rst``
    * - Partition outline
-     - 105.84 um square
-     - ``lane_second_signoff``
-     - unchanged
+     - 105.84 um square, 11,202 um2
+     - partition sign-off, ``runs/clean_build_signoff.rst``
    * - Partition places
      - lower left corner of ``u_laneN`` at x = 10.8 + 114.48 N um,
-       y = 51.84 um
-     - ``top_second_signoff``
-     - move up with the taller band
+       y = 75.6 um, all in orientation R0
+     - routed database of the current build
    * - SRAM row
-     - four macros a lane between y = 12.96 um and 47.44 um, all in
-       orientation R0
-     - ``top_second_signoff``
-     - moves up with the band
+     - four macros a lane, all in orientation R0. The 128x64 macros span
+       y = 36.72 to 70.32 um and the 64x64 macros y = 43.2 to 71.2 um.
+       The west edges of ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and
+       ``u_outN`` lie 32.832, 50.112, 67.392 and 84.672 um east of the
+       west edge of ``u_laneN``
+     - routed database of the current build
    * - Routing and obstruction
      - M1 to M7. The LEF obstructs M1 to M7 over the whole outline
-     - hand-off LEF
-     - unchanged
+     - hand-off LEF of the third build
 
 The chip may route over the block on M8 and above only. The 2.16 um die
-margin on the west and east sides and the strip above the partitions are
-part of the obstruction, so a chip wire does not enter them.
+margin on the west and east sides and the 2.16 um strip above the
+partitions are part of the obstruction, so a chip wire does not enter
+them.
 
 Pins
 ----
 
 All 961 signal pins lie on the south edge on M5, each 0.024 um wide and
-0.192 um deep, on a pitch of 0.144 um or more. Their exact places are in
-``diopside_str_pins.csv`` of the hand-off. From west to east the groups
-are as follows.
+0.192 um deep, on a pitch of 0.144 um or more. The places below were read
+from the routed database of the current build, from which ``make
+handoff`` writes ``diopside_str_pins.csv`` with every pin's exact place.
+From west to east the groups are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +85,8 @@ are as follows.
    * - lane input N, N = 0 to 3
      - 68
      - 10.96 + 114.48 N to 34.81 + 114.48 N
-     - ``rxN_clk``, ``rxN_rst_n``, ``rxN_data[0]`` to ``[65]``
+     - ``rxN_rst_n``, ``rxN_data[0]`` to ``[32]``, ``rxN_clk``,
+       ``rxN_data[33]`` to ``[65]``
    * - carrier output N, N = 0 to 2
      - 34
      - 104.32 + 114.48 N to 116.46 + 114.48 N
@@ -98,8 +103,9 @@ are as follows.
    * - AXI4-Lite
      - 122
      - 454.62 to 476.84
-     - ports in alphabetical order of their names, from ``s_axi_araddr``
-       to ``s_axi_wvalid``, each bus from bit 0, then ``irq``
+     - ``s_axi_aresetn`` to ``s_axi_rready`` in the order of the block
+       port table of Diopside-STR interface, each bus from bit 0, then
+       ``irq``
    * - test
      - 19
      - 477.04 to 480.35
@@ -114,17 +120,18 @@ are as follows.
      - as lanes 0 to 3, shifted by 114.48 um a lane
      - as above
 
-The groups from carrier output 3 to lane input 4 are packed at about 0.18
-um (0.144 um at the closest) to fit the middle of the edge. The order is
-set by the block's floorplan script and does not depend on the die height.
-The positions will be written again for the rebuilt layout.
+Within the other lane and carrier groups the pins stand 0.336 to 0.384 um
+apart. The groups from carrier output 3 to lane input 4 are packed at
+0.144 to 0.192 um to fit the middle of the edge. The order is set by the
+block's floorplan script.
 
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are pins on M7, 86 straps each, 0.544 um wide on a
-10.8 um pitch and running the height of the core. The chip connects them
-from M8. The grid beneath them is as follows.
+``VDD`` and ``VSS`` are pins on M7, 170 straps each, 0.544 um wide on a
+5.4 um pitch and running the height of the core. The chip connects them
+from M8. The grid beneath them is as follows, as read from the routed
+database of the current build.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +146,8 @@ from M8. The grid beneath them is as follows.
      - 0.12, 5.4
      - the top's core area
    * - M5
-     - 0.12, 2.16
-     - over the SRAMs
+     - 0.12, 1.08
+     - over the SRAMs, across their M4 supply rails
    * - M5
      - 0.12, 4.32
      - inside each partition, its supply pins, joined from M6
@@ -148,15 +155,17 @@ from M8. The grid beneath them is as follows.
      - 0.288, 5.4
      - whole die
    * - M7
-     - 0.544, 10.8
+     - 0.544, 5.4
      - whole die, supply pins
 
 The requirements allow a static drop of 2.5% on each rail. That limit
 belongs to the block, counted from its M7 pins with ideal supplies at
 those pins, and it is shared as 1.5% inside the partition and 1.0% in the
 top's grid. The block therefore takes the whole 2.5%, and any drop in
-the chip's grid down to the M7 pins comes on top of it. The analysis
-takes each 128x64 SRAM at 1.5 mW and each 64x64 at 1.0 mW.
+the chip's grid down to the M7 pins comes on top of it. The block's
+analysis takes each SRAM at the power of its typical view plus 1.5 mW
+for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
+15.03 mW through a single point at the partition's middle.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +176,16 @@ takes each 128x64 SRAM at 1.5 mW and each 64x64 at 1.0 mW.
      - Run
    * - ``str_lane``
      - 1.5%
-     - 0.28%
-     - partition sign-off, ``runs/lane_fourth_pass.rst``
+     - 0.285%, 0.264% (2.0 mV, 1.85 mV)
+     - partition sign-off, ``runs/clean_build_signoff.rst``
    * - ``diopside_str``
      - 1.0%
-     - 0.615%, 0.607% (4.3 mV), at the delay-line RAMs' own pins
-     - top sign-off of the third build after its corrected ECO,
-       ``runs/top_third_signoff.rst``
+     - 0.717%, 0.785% (5.02 mV, 5.5 mV), at the supply point of
+       ``u_lane6``
+     - block sign-off, ``runs/clean_build_signoff.rst``
+
+Added together, the worst drops of the two levels come to 1.00% on VDD
+and 1.05% on VSS, against the block's 2.5%.
 
 Clocks
 ------
@@ -251,20 +263,20 @@ taken off, and skew is the spread of mean arrivals.
      - 14.1 ps
      - 80 ps
 
-All rows come from ``make clock-report`` on the partition built at commit
-35ce3fb and the top's third build after its corrected ECOs, both
-extracted by their sign-off runs (``runs/top_third_signoff.rst``;
-``doc/reports/clock_report.txt`` holds the report). Lane 4's trunk is
-3.3 ps over its share: each partition's delay-line RAM, whose top edge
-stands 0.88 um above the other three, cuts with its halo the rows of the
-channel under the partition's middle, where the trunk's nodes fall, so
-the nodes stand 9 to 12 um east of their points and lane 4's last trunk
-wire is the longest. The insertion and skew that the chip sees pass. The block's
+All rows come from ``make clock-report`` on both levels of the third
+build, extracted by their sign-off runs (``runs/top_third_signoff.rst``;
+``doc/reports/clock_report.txt`` holds the report). The current build
+has the same layout. Lane 4's trunk is 3.3 ps over its share: each
+partition's delay-line RAM, whose top edge stands 0.88 um above the
+other three, cuts with its halo the rows of the channel under the
+partition's middle, where the trunk's nodes fall, so the nodes stand 9
+to 12 um east of their points and lane 4's last trunk wire is the
+longest. The insertion and skew that the chip sees pass. The block's
 Liberty views give core_clk's clock tree paths without the 5% derate
 that these figures carry, taken from the timer's clock latency with the
-partition's own tree included. The block's views have no clock tree
-path for ``rx0_clk`` to ``rx7_clk``: the chip takes the rx insertion
-from the table above.
+partition's own tree included. The block's views have no clock tree path
+for ``rx0_clk`` to ``rx7_clk``: the chip takes the rx insertion from the
+table above.
 
 A lane's input is timed from its rx clock at the block pin, because the
 PHY sends data and clock together. The chip must route ``rxN_clk`` and
@@ -374,10 +386,12 @@ top's own flip-flops to ``scan_out[i]``.
 Partition chains 3 and 7 each hold one inverting step. A load of the
 longest chain takes 7,208 cycles, 36.0 us at 200 MHz. The partition's
 counts were confirmed by the scan shift simulation of its routed netlist
-(``make check-scan``). The top's counts are those that its placement step
-reported when it linked the chains, and the shift simulation has not been
-run on the top's routed netlist. The reset synchronizers are on no chain.
-The counts change with the rebuild.
+in the current build (``make check-scan``, 7,074 flops, 1,834 shift
+cycles). The top's counts are those that its placement step reported
+when it linked the chains. The shift simulation of the third build's
+signed-off netlist passed through all eight chains (57,615 flops, 14,480
+shift cycles, ``runs/top_third_signoff.rst``). The reset synchronizers
+are on no chain.
 
 SRAM views
 ----------
@@ -409,13 +423,15 @@ their cell delays by 10% each way instead of 5%. The following rest on
 the typical view and are estimates: the partition's budgets on its RAM
 ports, setup and hold of every path to or from an SRAM, the SRAM clock
 insertion above and the block's power. The IR drop is an estimate as
-well, because it takes the macro powers of the table.
+well, because it rests on the same SRAM powers.
 
 Power
 -----
 
 Power is measured at TT on the activity of the testbench's sustained
-workload (``test=workload``, every carrier at 250 MS/s).
+workload (``test=workload``, every carrier at 250 MS/s, 22.68 us of
+simulated time). The partition's figure comes from ``u_lane0`` in that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -424,29 +440,30 @@ workload (``test=workload``, every carrier at 250 MS/s).
      - Power
      - Run
    * - one partition's logic
-     - 11.89 mW
-     - ``lane_second_signoff``
+     - 15.03 mW
+     - partition sign-off, ``runs/clean_build_signoff.rst``
    * - eight partitions
-     - 95.1 mW
-     - eight times the above
+     - 120.2 mW
+     - eight times the above, as the block's sign-off counts them
    * - the top's own cells
-     - 4.1 mW
-     - ``top_second_signoff``
+     - 4.9 mW
+     - block sign-off, ``runs/clean_build_signoff.rst``
    * - 32 SRAMs as their typical view gives them (estimate)
      - 176.4 mW
-     - ``top_second_signoff``
+     - block sign-off
    * - 32 SRAMs at the requirements' 1.5 and 1.0 mW
      - 44.0 mW
-     - 
-   * - block figure of ``top_second_signoff`` (estimate)
-     - 224.4 mW
-     - ``top_second_signoff``
+     - block sign-off
+   * - block figure of the sign-off (estimate)
+     - 345.6 mW
+     - block sign-off
 
-The block's own sign-off figure holds the top's cells, the SRAMs' view
-and a further 44.0 mW that equals the requirements' SRAM figures. The
-partitions' Liberty views carry no power, so their logic is not in it.
-Counting the partitions with the requirements' SRAM figures gives an
-estimate of about 143 mW for the block.
+The block's sign-off figure is the sum of the rows above it. It counts
+each partition with the power of the partition's own sign-off run, and
+it counts the SRAMs twice, once by their typical view and once more at
+the requirements' figures. Taking the SRAMs at the requirements' figures
+alone gives an estimate of about 169 mW for the block, and taking them
+by their typical view alone about 302 mW.
 
 Hand-off views
 --------------
@@ -519,8 +536,8 @@ design review, F2 and F3). Both are exercised by the testbench, F2 in
   coefficients answer SLVERR. Software loads such a lane once its PHY is
   up and keeps it out of ``LANE_ENABLE`` until then.
 
-Both levels are signed off. The open items, kept in ``signoff/pending``
-are these.
+Both levels are signed off. The items kept in ``signoff/pending`` are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -531,19 +548,24 @@ are these.
      - Run
    * - core_clk trunk
      - lane 4's trunk 303.3 ps against its 300 ps share at SS; insertion
-       566.1 ps and skew 81.0 ps pass. Three builds have missed the share
+       566.1 ps and skew 81.0 ps pass. Three layouts have missed the
+       share, and the current build repeats the last of them
      - ``make clock-report``, ``runs/top_third_signoff.rst``
-   * - testbench time
-     - 62 s against 40 s, 209 us of core time simulated
-     - both sign-off runs of ``runs/top_third_signoff.rst``
    * - surviving mutants
-     - a few at both levels, each named in ``signoff/pending``
-     - both sign-off runs
+     - both levels meet their bars (block 29 of 30 and 19 of 20 control
+       mutants caught, partition 28 of 30 and 20 of 20). Each survivor
+       is named in ``signoff/pending``
+     - both sign-off runs of ``runs/clean_build_signoff.rst``
    * - features no run reaches
      - ``CRC_ERRORS`` saturation, ``SLIP_COUNT`` wrap and a
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
+
+The testbench's ten runs take 33.4 s in the partition's sign-off and
+34.1 s in the block's (``runs/clean_build_signoff.rst``), within the
+40 s budget. The same testbench took 51 to 62 s on the slower machine
+used before, so the margin depends on the machine that runs it.
 
 ``scan_out`` carries the last flip-flop of each chain and is defined in
 shift only. Chains 4 to 7 end on data registers of the top without a
@@ -551,15 +573,20 @@ reset, so after a reset those bits are unknown until the chains shift:
 the chip leaves ``scan_out`` unread outside test mode, or gates it with
 ``test_mode``.
 
-The layout differs from the specification in the following places, and
-the hand-off pin files describe the layout. The lane input groups have
-``rxN_clk`` at their west end rather than among the data bits, the
-partition's ``core_clk`` pin is at the south end of its west edge rather
-than at the middle, all four SRAMs of a lane stand in R0 with every RAM
-pin group in R0 order, and the AXI4-Lite pins are in alphabetical order.
+The layout differs from the specification in one place, and the hand-off
+pin files describe the layout. All four SRAMs of a lane stand in R0, and
+each RAM pin group on the partition's south edge is in R0 order
+(``rdata[0]`` first, ``ren`` last), where the specification's tables of
+lane memories and partition pins give ``ovl`` and ``spc`` in MY. The
+lane input groups, the partition's west edge with ``core_clk`` at its
+middle, and the AXI4-Lite group follow the specification.
 
 What was run
 ------------
+
+Where a row names the third build, the check ran on both levels as
+signed off in ``runs/top_third_signoff.rst``, whose layout the current
+build repeats.
 
 .. list-table::
    :header-rows: 1
@@ -568,38 +595,43 @@ What was run
      - Partition
      - Block
    * - complete ``signoff run``
-     - run, SIGNOFF PASS (27 checks)
-     - run on the third build after its corrected ECOs, SIGNOFF PASS
+     - run in ``make signoff`` of commit fc16573 on the current build,
+       SIGNOFF PASS (28 checks)
+     - run with ``--record`` in the same ``make signoff``, SIGNOFF PASS
        (29 checks)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
-     - pass in that run
+     - pass in that run; DRC on the deck's 36 sampled windows of 121
      - pass in that run, with the SRAM cells empty; DRC on the deck's
        354 sampled windows of 1,767
    * - flat timing and clock report
-     - run on both levels together at SS and FF. Hold inside the partition
-       and every Gray bus pass
+     - run on both levels of the third build together at SS and FF, on
+       their sign-off extraction. Hold inside the partition and every
+       Gray bus pass
      - the same run. Flat timing passes in both modes at both corners;
        the clock report fails on lane 4's trunk share alone
    * - scan shift through every chain
-     - run on the routed netlist, passes
-     - run on the signed-off netlist, passes (57,615 flops, 14,480 shift
-       cycles)
+     - run on the routed netlist of the current build, passes (7,074
+       flops, 1,834 shift cycles)
+     - run on the third build's signed-off netlist, passes (57,615
+       flops, 14,480 shift cycles)
    * - four-state reset simulation
-     - run on the routed netlist, passes (12 control outputs known)
-     - run on the signed-off netlist, passes (15 control outputs known;
-       ``scan_out`` watched as data)
+     - run on the third build's routed netlist, passes (12 control
+       outputs known)
+     - run on the third build's signed-off netlist, passes (15 control
+       outputs known; ``scan_out`` watched as data)
    * - own targets (utilization, outline, SLVT share, layers)
-     - run, passes
-     - run on the signed-off database, passes
+     - run on the third build, passes
+     - run on the third build's signed-off database, passes
    * - ECO for the top's timing misses
      -
      - run to completion (timing and threshold ECOs) as a stage of
-       ``make signoff``
+       ``make signoff``, in the third build and again in the current
+       build with the same changes
    * - hand-off views
-     - written by ``make handoff`` from the signed-off results, SDC
-       checks pass
-     - written by ``make handoff`` from the signed-off results, SDC
-       checks pass
+     - written by ``make handoff`` from the third build's signed-off
+       results, SDC checks pass
+     - written by ``make handoff`` from the third build's signed-off
+       results, SDC checks pass
    * - ``make signoff`` from a clean checkout with an empty ``build/``
      - started, not finished
      - not reached

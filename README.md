@@ -22,25 +22,26 @@ The partition after routing, 105.84 um square on M1 to M5, is shown in
 
 ## Status
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for the
-partition `str_lane` (27 checks, build of commit 35ce3fb) and for the
-top `diopside_str` (29 checks, third build after its timing and
-threshold ECOs, flow of commit 50a26f0), the partition on the tree of
-commit bf59be5 and the top on that of commit 8232e18, both with
-`--record` (`runs/top_third_signoff.rst`). The own checks
-pass on those results except one: flat timing of both levels in both
-modes at SS and FF, the scan shift through every chain, the four-state
-reset simulation, the own targets and the hand-off views pass, and the
-clock report fails on lane 4's share of the core_clk trunk alone
-(303.3 ps against 300 ps; three builds have missed it). One `make
-signoff` from a clean checkout with an empty `build/` has not yet run to
-its end, so release 1.0 is not declared, and the build folder of these
-figures is gone with the machine that held it; the build from empty runs
-again. The RTL is frozen at commit
-caaf1c6 (Diopside-STR specification, section "Measured outline at RTL
-freeze"), and one change followed with its reason from a failing check:
-the RTL's own checks wait for the first reset (commit 8a6572a), which
-leaves the synthesized netlist byte-identical.
+Both levels are signed off on a build made from an empty `build/`:
+`make signoff` of commit fc16573 gave SIGNOFF PASS for the partition
+`str_lane` (28 checks) and for the top `diopside_str` (29 checks, after
+its timing and threshold ECOs), the top's run with `--record` because its
+power counts each partition at the partition's own run
+(`runs/clean_build_signoff.rst`). The build repeats the layout of
+`runs/top_third_signoff.rst` stage key for stage key. The own checks pass
+on it except one: flat timing of both levels in both modes at SS and FF,
+the scan shift through every chain, the four-state reset simulation, the
+own targets and the hand-off views pass, and the clock report fails on
+lane 4's share of the core_clk trunk alone (303.3 ps against 300 ps;
+three builds have missed it), so `make signoff` ends with a failure.
+Since the top's record changed in that run, a second `make
+signoff` on a clean checkout of commit ac8e4f3 with an empty `build/`,
+with `--release` at both levels, was started to check the records as
+they now stand; release 1.0 waits for it. The RTL is frozen at commit caaf1c6 (Diopside-STR
+specification, section "Measured outline at RTL freeze"), and one change
+followed with its reason from a failing check: the RTL's own checks wait
+for the first reset (commit 8a6572a), which leaves the synthesized
+netlist byte-identical.
 
 Closed:
 
@@ -58,13 +59,13 @@ Closed:
   3 (`test=align`) passes on RTL and in sign-off's gate simulation of both
   levels' routed netlists.
 - The partition (`runs/lane_fourth_pass.rst`, signed off again in
-  `runs/top_third_signoff.rst`): every timing item at SS, TT and FF in
+  `runs/clean_build_signoff.rst`): every timing item at SS, TT and FF in
   both modes, DRC, LVS, IR drop, gate simulation, equivalence, crossings,
   clocks and the outline goals pass, and its routed netlist shifts through
   all eight chains and leaves no control output unknown after reset. Its
-  build from RTL to the views takes 66 min.
-- The top (`runs/top_third_signoff.rst`): setup, hold, output hold, slew,
-  capacitance, clocks, port skew, static IR drop (0.615%), routing, DRC,
+  build from RTL to the views takes 25 min on the current machine.
+- The top (`runs/clean_build_signoff.rst`): setup, hold, output hold, slew,
+  capacitance, clocks, port skew, static IR drop (0.785%), routing, DRC,
   LVS, equivalence, gate simulation, crossings and power pass in
   sign-off; its routed netlist shifts through all eight chains (57,615
   flops) and leaves no control output unknown after reset; flat timing
@@ -84,7 +85,11 @@ Closed:
 - Hand-off views of both levels from the signed-off results (`make
   handoff`), with the clock tree paths of the partition's own tree.
 - Flow stages rebuild by content, with fixed thread counts
-  (`runs/build_by_content.rst`).
+  (`runs/build_by_content.rst`), and a build from an empty `build/`
+  repeats the signed layout (`runs/clean_build_signoff.rst`).
+- The bench's ten runs take 33.4 s and 34.1 s in the sign-off runs of
+  `runs/clean_build_signoff.rst`, under the 40 s budget. The bench did not
+  change; the earlier build machine took 51 to 62 s.
 
 Open (each listed in `signoff/pending` with its figures):
 
@@ -95,27 +100,19 @@ Open (each listed in `signoff/pending` with its figures):
   the nodes stand 9 to 12 um east of their points. Three builds have
   missed this share; the cure is in the floorplan. Insertion and skew
   pass.
-- `make signoff` from a clean checkout with an empty `build/` has not run
-  to its end: two attempts were cut off with the machine, and the build
-  folder went with the second. The build from an empty `build/` runs
-  again on a clone of commit 6f59cc6. The top's recorded power still
-  counts each partition at its older 11.23 mW, so the top's next run
-  is made with `--record`.
-- The bench run time is 62 s against 40 s.
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the partition on the tree of
-commit bf59be5 and of the top on that of commit 8232e18 (partition built
-at commit 35ce3fb, top's third build after its ECOs with the flow of
-commit 50a26f0; `runs/top_third_signoff.rst`), and
-flat figures from `make flat-timing` and `make clock-report` on those
+Figures come from the sign-off runs of both levels in `make signoff` of
+commit fc16573 on a build from an empty `build/`
+(`runs/clean_build_signoff.rst`), and flat figures from `make
+flat-timing` and `make clock-report` in the same `make signoff`, on those
 runs' netlists and extraction. Figures that rest on the SRAMs'
 typical-only model are estimates. `doc/reports/` holds excerpts of these
-runs: the worst setup and hold path of each path group by mode and
-level, the flat timing report and the clock report.
+runs: the worst setup and hold path of each path group by mode and level,
+the flat timing report and the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -141,8 +138,8 @@ level, the flat timing report and the clock report.
 | Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
 | Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
 | Shift hold between levels, SS / FF | 0 | at least 74.7 / 24.6 ps | `make flat-timing` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.28% partition, 0.615% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.03 mW a partition; 315.2 mW the block with its RAMs (estimate), which counts each partition at 11.23 mW, the figure of its run before the bench changed | lane and top sign-off |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.285% partition, 0.785% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.03 mW a partition, 345.6 mW the block with its RAMs (estimate) | lane and top sign-off |
 | DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
@@ -150,7 +147,7 @@ level, the flat timing report and the clock report.
 ![static IR drop of the top, VDD above VSS](doc/images/diopside_str_ir.png)
 
 Static IR drop of the top in its sign-off run, VDD above VSS, from no
-drop (blue) to the worst 4.31 mV (red), each pin drawn over 5 x 5 pixels
+drop (blue) to the worst 5.5 mV (red), each pin drawn over 5 x 5 pixels
 (`make excerpts`, `scripts/ir_map.py`). The red and orange points are
 the single pins that sign-off's drop analysis gives each partition and
 RAM, at the middle of its outline.
