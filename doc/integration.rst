@@ -11,22 +11,21 @@ supply pins are M7 straps over the whole block. The chip drives
 ``scan_clk`` in test. ctl_clk, on which the AXI4-Lite slave runs, is
 divided from core_clk inside the block.
 
-Both levels pass sign-off (``signoff run``, SIGNOFF PASS with 28 checks
-for the partition and 29 for the block). Both were built from an empty
-build folder and signed off by ``make signoff`` at commit fc16573, the
-block's run with ``--record`` (``runs/clean_build_signoff.rst``). The
-block's layout is that of its third build after the timing and threshold
-ECOs (``runs/top_third_signoff.rst``). Every stage key of the rebuild
-equals that build's, the ECOs made the same changes, and every recorded
-figure but the power is the same. The sign-off figures below come from
-the runs of the current build. The clock and flat timing figures come
-from ``make clock-report`` and ``make flat-timing`` on the third build's
-sign-off extraction, and the places of pins and macros were read from
-the routed database on which the current build was signed off. Each
-figure names its run. One figure of the block's own checks is missed:
-lane 4's share of the core_clk trunk (see Clocks and Known limits).
-Figures that rest on the SRAMs' typical-only model are marked as
-estimates.
+Both levels pass sign-off in release runs (``signoff run --release``,
+SIGNOFF PASS with 28 checks for the partition and 30 for the block). Both
+were built from an empty build folder by ``make signoff`` on a clean
+checkout of commit ac8e4f3, which is release 1.0
+(``runs/clean_build_signoff.rst``). The block's layout is that of its
+third build after the timing and threshold ECOs
+(``runs/top_third_signoff.rst``): every stage key of the rebuild through
+routing equals that build's, the ECOs made the same changes, and every
+recorded figure but the power is the same. The sign-off, flat timing and
+clock figures below come from that ``make signoff``, and the places of
+pins and macros were read from the routed database of an earlier build
+from empty with the same stage keys. Each figure names its run. One
+figure of the block's own checks is missed: lane 4's share of the
+core_clk trunk (see Clocks and Known limits). Figures that rest on the
+SRAMs' typical-only model are marked as estimates.
 
 Outline and layers
 ------------------
@@ -58,7 +57,7 @@ Outline and layers
      - routed database of the current build
    * - Routing and obstruction
      - M1 to M7. The LEF obstructs M1 to M7 over the whole outline
-     - hand-off LEF of the third build
+     - hand-off LEF
 
 The chip may route over the block on M8 and above only. The 2.16 um die
 margin on the west and east sides and the 2.16 um strip above the
@@ -388,9 +387,9 @@ longest chain takes 7,208 cycles, 36.0 us at 200 MHz. The partition's
 counts were confirmed by the scan shift simulation of its routed netlist
 in the current build (``make check-scan``, 7,074 flops, 1,834 shift
 cycles). The top's counts are those that its placement step reported
-when it linked the chains. The shift simulation of the third build's
-signed-off netlist passed through all eight chains (57,615 flops, 14,480
-shift cycles, ``runs/top_third_signoff.rst``). The reset synchronizers
+when it linked the chains. The shift simulation of the signed-off
+netlist passed through all eight chains (57,615 flops, 14,480 shift
+cycles, ``runs/clean_build_signoff.rst``). The reset synchronizers
 are on no chain.
 
 SRAM views
@@ -584,9 +583,8 @@ middle, and the AXI4-Lite group follow the specification.
 What was run
 ------------
 
-Where a row names the third build, the check ran on both levels as
-signed off in ``runs/top_third_signoff.rst``, whose layout the current
-build repeats.
+Every row comes from one ``make signoff`` on a clean checkout of commit
+ac8e4f3 with an empty build folder (``runs/clean_build_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -595,43 +593,44 @@ build repeats.
      - Partition
      - Block
    * - complete ``signoff run``
-     - run in ``make signoff`` of commit fc16573 on the current build,
-       SIGNOFF PASS (28 checks)
-     - run with ``--record`` in the same ``make signoff``, SIGNOFF PASS
-       (29 checks)
+     - release run in ``make signoff`` of commit ac8e4f3 from an empty
+       build folder, SIGNOFF PASS (28 checks)
+     - release run in the same ``make signoff``, SIGNOFF PASS (30
+       checks, record compared)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
      - pass in that run; DRC on the deck's 36 sampled windows of 121
      - pass in that run, with the SRAM cells empty; DRC on the deck's
        354 sampled windows of 1,767
    * - flat timing and clock report
-     - run on both levels of the third build together at SS and FF, on
-       their sign-off extraction. Hold inside the partition and every
-       Gray bus pass
+     - run in the same ``make signoff`` on both levels together at SS
+       and FF, on their sign-off extraction. Hold inside the partition
+       and every Gray bus pass
      - the same run. Flat timing passes in both modes at both corners;
        the clock report fails on lane 4's trunk share alone
    * - scan shift through every chain
-     - run on the routed netlist of the current build, passes (7,074
-       flops, 1,834 shift cycles)
-     - run on the third build's signed-off netlist, passes (57,615
-       flops, 14,480 shift cycles)
+     - run in the same ``make signoff`` on the routed netlist, passes
+       (7,074 flops, 1,834 shift cycles)
+     - run in the same ``make signoff`` on the signed-off netlist,
+       passes (57,615 flops, 14,480 shift cycles)
    * - four-state reset simulation
-     - run on the third build's routed netlist, passes (12 control
-       outputs known)
-     - run on the third build's signed-off netlist, passes (15 control
-       outputs known; ``scan_out`` watched as data)
+     - run in the same ``make signoff`` on RTL and the routed netlist,
+       passes (12 control outputs known)
+     - run in the same ``make signoff``, passes (15 control outputs
+       known; ``scan_out`` watched as data)
    * - own targets (utilization, outline, SLVT share, layers)
-     - run on the third build, passes
-     - run on the third build's signed-off database, passes
+     - run in the same ``make signoff``, passes
+     - run in the same ``make signoff``, passes
    * - ECO for the top's timing misses
      -
      - run to completion (timing and threshold ECOs) as a stage of
-       ``make signoff``, in the third build and again in the current
-       build with the same changes
+       ``make signoff``, with the same changes in every build
    * - hand-off views
-     - written by ``make handoff`` from the third build's signed-off
-       results, SDC checks pass
-     - written by ``make handoff`` from the third build's signed-off
-       results, SDC checks pass
+     - written by ``make handoff`` in the same ``make signoff``, SDC
+       checks pass
+     - written by ``make handoff`` in the same ``make signoff``, SDC
+       checks pass
    * - ``make signoff`` from a clean checkout with an empty ``build/``
-     - started, not finished
-     - not reached
+     - run to its end on commit ac8e4f3. Both sign-off runs and every
+       own check pass except the clock report, so the target ends with
+       a failure
+     - the same run

@@ -44,4 +44,4 @@ The records:
 - ``top_rebuild_signoff.rst``: the top rebuilt on the signed-off partition, its sign-off, flat timing, the stopped ECO and the next build at global routing
 - ``top_third_build.rst``: the top's third build with trunk taps, spread clock buffers and finer delay lines, the completed timing ECO, the threshold ECO, and the patch wires that the ECO dropped
 - ``top_third_signoff.rst``: the corrected ECO's result signed off (SIGNOFF PASS at both levels), the power figures, the own checks on it and the trunk share's cause
-- ``clean_build_signoff.rst``: both levels built from an empty build folder on a new machine, signed off, and the top's power recorded again
+- ``clean_build_signoff.rst``: both levels built from an empty build folder on a new machine, signed off, and the top's power recorded again, then the release make signoff from empty

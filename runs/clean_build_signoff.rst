@@ -79,18 +79,18 @@ to 345.603 mW (committed as ac8e4f3); every other figure is the same to
 the last digit (setup +50.3 ps func SS, hold +4.2 ps FF, cell area
 1,069.05 um2, wire length 354,930 um).
 
-====================================== ================ ================
-Top                                    top_third_signoff this run
-====================================== ================ ================
-setup, func SS / TT / FF               +50.3 ps         +50.3 / +176.3 / +243.3 ps
-hold, func SS / TT / FF                +8.8 / +16.0 / +4.2 ps   the same
-hold, shift SS / TT / FF               +4.2 ps FF       +49.9 / +25.4 / +4.2 ps
-clock slew, TT                         35.7 ps          35.7 ps
-static IR drop, VDD / VSS              0.615 / 0.607%   0.717 / 0.785%
-power, workload TT (estimate)          315.2 mW         345.6 mW
-rtl bench, ten runs                    62 s             34.1 s
-DRC                                    clean, 354 windows  clean, 354 windows
-====================================== ================ ================
+============================= ====================== ==========================
+Top                           top_third_signoff      this run
+============================= ====================== ==========================
+setup, func SS / TT / FF      +50.3 ps SS            +50.3 / +176.3 / +243.3 ps
+hold, func SS / TT / FF       +8.8 / +16.0 / +4.2 ps the same
+hold, shift SS / TT / FF      +4.2 ps FF             +49.9 / +25.4 / +4.2 ps
+clock slew, TT                35.7 ps                35.7 ps
+static IR drop, VDD / VSS     0.615 / 0.607%         0.717 / 0.785%
+power, workload TT (estimate) 315.2 mW               345.6 mW
+bench, ten runs               62 s                   34.1 s
+DRC                           clean, 354 windows     clean, 354 windows
+============================= ====================== ==========================
 
 The static drop rose because sign-off hangs each partition's power on a
 single pin at its middle, and that power is now 15.03 mW: the worst
@@ -110,3 +110,55 @@ beside the top's sign-off::
   SIGNOFF PASS str_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 (``report.json`` says ``"release": true``).
+
+The partition's GDS differs between two builds from empty only in the
+dates that GDS records carry (846 bytes); KLayout's layout comparison
+finds the two layouts identical. The top's ``finish`` stage reads that
+GDS, so its key differs between the two builds while every earlier key
+is equal.
+
+Second make signoff, with release runs
+--------------------------------------
+
+The top's record changed in the run above, so ``make signoff`` was run
+once more on a clean clone of commit ac8e4f3, which holds that record,
+with ``build/`` linked to an empty folder and both levels' runs made as
+release runs::
+
+  make signoff LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
+
+Every stage key through the top's routing equals those above, and the
+ECO lines are the same. Both runs report ``"release": true``::
+
+  SIGNOFF PASS str_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS diopside_str: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run compared its figures with the record this time
+(``PASS record 18 of 18``). Setup +42.988 and +50.294 ps, hold +1.751
+and +4.175 ps, power 15.03 and 345.6 mW and static drop 0.285% and
+0.785% are the same as in the first run. The bench's ten runs took
+35.2 s and 38.9 s, on a machine that also ran a layout build.
+
+The own checks in the same ``make signoff``::
+
+  check_scan: passed        (top 57,615 flops, 14,480 shift cycles, 3,297 s)
+  check_xprop: passed       (top 15 control outputs known after reset)
+  check_targets: passed     (both levels)
+  flat_timing: passed
+  clock_report: failed      (lane4_core_clk_trunk 303.3 ps SS, limit 300)
+  check_handoff_sdc: passed, 4 files
+  signoff: failed
+
+Every flat figure and clock figure equals the first run's and
+``top_third_signoff.rst``'s. The make target fails on the clock report
+alone, whose miss stands in ``signoff/pending``. The whole ``make
+signoff`` took 4 h 50 min, from 13:10 to 18:00 on a machine that also
+ran a CI check for 26 minutes; the top's scan shift simulation (55
+minutes) bounds its second phase.
+
+==================== ===== =========== ===================================
+Run                  level commit      verdict
+==================== ===== =========== ===================================
+make signoff (1)     both  fc16573     SIGNOFF PASS 28 / 29, top --record
+release runs (2)     both  ac8e4f3     SIGNOFF PASS 28 / 30, release
+==================== ===== =========== ===================================

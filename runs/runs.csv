@@ -52,3 +52,5 @@ top_third_signoff,diopside_str,50a26f0,6_final,50.3,,4.2,,0,,,,78,top_third_sign
 lane_fourth_resignoff,str_lane,35ce3fb,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,23,top_third_signoff.rst
 clean_build_lane,str_lane,fc16573,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,47,clean_build_signoff.rst
 clean_build_top,diopside_str,fc16573,eco_vt,50.3,,4.2,,0,9364,1069,60.8,82,clean_build_signoff.rst
+release_lane,str_lane,ac8e4f3,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,45,clean_build_signoff.rst
+release_top,diopside_str,ac8e4f3,eco_vt,50.3,,4.2,,0,9364,1069,60.8,290,clean_build_signoff.rst

@@ -22,26 +22,37 @@ The partition after routing, 105.84 um square on M1 to M5, is shown in
 
 ## Status
 
-Both levels are signed off on a build made from an empty `build/`:
-`make signoff` of commit fc16573 gave SIGNOFF PASS for the partition
-`str_lane` (28 checks) and for the top `diopside_str` (29 checks, after
-its timing and threshold ECOs), the top's run with `--record` because its
-power counts each partition at the partition's own run
-(`runs/clean_build_signoff.rst`). The build repeats the layout of
-`runs/top_third_signoff.rst` stage key for stage key. The own checks pass
-on it except one: flat timing of both levels in both modes at SS and FF,
-the scan shift through every chain, the four-state reset simulation, the
-own targets and the hand-off views pass, and the clock report fails on
-lane 4's share of the core_clk trunk alone (303.3 ps against 300 ps;
-three builds have missed it), so `make signoff` ends with a failure.
-Since the top's record changed in that run, a second `make
-signoff` on a clean checkout of commit ac8e4f3 with an empty `build/`,
-with `--release` at both levels, was started to check the records as
-they now stand; release 1.0 waits for it. The RTL is frozen at commit caaf1c6 (Diopside-STR
-specification, section "Measured outline at RTL freeze"), and one change
-followed with its reason from a failing check: the RTL's own checks wait
-for the first reset (commit 8a6572a), which leaves the synthesized
-netlist byte-identical.
+Release 1.0 is the design of commit ac8e4f3 (later commits change only
+documents and run records), with a reservation: `signoff run` passes
+at both levels, but the design is not signed off against every target
+of its specification, because one own check misses. The clock report
+finds lane 4's share of the core_clk trunk at 303.3 ps against its
+300 ps budget (the other seven 285.9 to 295.1 ps, the whole
+insertion 566.1 ps against 595 ps). Three builds have missed that share,
+and its cause lies in the floorplan (see Open below).
+
+Release 1.0 rests on one `make signoff` from a clean checkout of commit
+ac8e4f3 with an empty `build/`, whose sign-off runs were release runs:
+
+    make signoff LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
+
+It rebuilt both levels with the top's ECOs and gave SIGNOFF PASS for the
+partition `str_lane` (28 checks) and the top `diopside_str` (30 checks,
+its record compared), both reporting a release run
+(`runs/clean_build_signoff.rst`). In the same run the own checks pass
+except the clock report: flat timing of both levels in both modes at SS
+and FF with every Gray bus at both corners (exit criterion 2), the scan
+shift through every chain, the four-state reset simulation, the own
+targets and the hand-off views. Exit criterion 3 (`test=align`) passes
+on RTL and in both sign-off runs' gate simulation of the routed
+netlists. The make target itself ends with a failure, on the clock
+report alone. An earlier `make signoff` of commit fc16573, also from an
+empty `build/`, made the same layout and renewed the top's recorded
+power. The RTL is frozen at commit caaf1c6 (Diopside-STR specification,
+section "Measured outline at RTL freeze"), and one change followed with
+its reason from a failing check: the RTL's own checks wait for the first
+reset (commit 8a6572a), which leaves the synthesized netlist
+byte-identical.
 
 Closed:
 
@@ -87,7 +98,7 @@ Closed:
 - Flow stages rebuild by content, with fixed thread counts
   (`runs/build_by_content.rst`), and a build from an empty `build/`
   repeats the signed layout (`runs/clean_build_signoff.rst`).
-- The bench's ten runs take 33.4 s and 34.1 s in the sign-off runs of
+- The bench's ten runs take 33.4 to 38.9 s in the four sign-off runs of
   `runs/clean_build_signoff.rst`, under the 40 s budget. The bench did not
   change; the earlier build machine took 51 to 62 s.
 
@@ -105,14 +116,15 @@ Open (each listed in `signoff/pending` with its figures):
 
 ## Targets and results
 
-Figures come from the sign-off runs of both levels in `make signoff` of
-commit fc16573 on a build from an empty `build/`
-(`runs/clean_build_signoff.rst`), and flat figures from `make
-flat-timing` and `make clock-report` in the same `make signoff`, on those
-runs' netlists and extraction. Figures that rest on the SRAMs'
-typical-only model are estimates. `doc/reports/` holds excerpts of these
-runs: the worst setup and hold path of each path group by mode and level,
-the flat timing report and the clock report.
+Figures come from the release sign-off runs of both levels in `make
+signoff` of commit ac8e4f3 on a build from an empty `build/`, and flat
+figures from `make flat-timing` and `make clock-report` in the same run,
+on those runs' netlists and extraction (`runs/clean_build_signoff.rst`).
+The earlier `make signoff` of commit fc16573 gave the same figures.
+Figures that rest on the SRAMs' typical-only model are estimates.
+`doc/reports/` holds excerpts of these runs: the worst setup and hold
+path of each path group by mode and level, the flat timing report and
+the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -160,8 +172,8 @@ lock,design,bench,mutants,coverage` on both levels, the partition through
 placement with its placement and floorplan checks on the globally placed
 database, the top's synthesis on the placed partition's views, and
 `signoff run --early` on both levels. It closes with a line `N passed, N
-failed`. On a clean checkout of 8b03f0a with an empty HOME it passed all
-eight checks in 24 min 44 s, on a machine busy with a layout run.
+failed`. On a clean checkout of 13e44fa with an empty HOME it passed all eight
+checks in 26 min 17 s, at low priority beside a layout run.
 
 | Target | What it builds |
 |---|---|
@@ -196,7 +208,13 @@ stamps is taken as it stands with `make TARGET ADOPT=1`, which stamps the
 results that are there and runs nothing, so it must only be used when they
 were built from the checked-out sources. A change to a recipe in the
 Makefile, such as the top's hold sessions, is not seen; the stage's stamp
-must be removed to rerun it.
+must be removed to rerun it. Two stamps follow more than content. The
+threshold ECO's key reads the flow's SDC wrapper, which names the
+checkout's path, so a checkout at another path beside a kept `build/`
+reruns that stage (3 minutes). A GDS carries the date it was written, so
+a build from an empty `build/` gives the top's `finish` stage another
+key than an earlier build did, although the partition's layout compares
+identical in KLayout (`runs/clean_build_signoff.rst`).
 
 Which stage reads a setting follows the flow's own variable list and the
 scripts that each stage runs, with the exceptions listed in
