@@ -23,7 +23,7 @@ The partition after routing, 105.84 um square on M1 to M5, is shown in
 ## Status
 
 Release 1.0 is the design of commit ac8e4f3 (later commits change only
-documents and run records), with a reservation: `signoff run` passes
+documents, run records and the list of open items), with a reservation: `signoff run` passes
 at both levels, but the design is not signed off against every target
 of its specification, because one own check misses. The clock report
 finds lane 4's share of the core_clk trunk at 303.3 ps against its
