@@ -143,3 +143,12 @@ check-targets:
 	@mkdir -p $(FLATCHECK)/targets
 	@failed=0; $(foreach level,$(if $(filter both,$(LEVEL)),str_lane diopside_str,$(LEVEL)),$(call check_targets,$(level))) \
 	exit $$failed
+
+# the partition pins' core_clk arrivals at SS and the trunk buffers against
+# their points, on the top's database after the tree, to judge the trunk
+# before routing
+TRUNK_DB ?= 4_cts.odb
+trunk-report:
+	$(call run,diopside_str,scripts/trunk_report.tcl,4_trunk_report) TRUNK_DB=$(TRUNK_DB)
+	grep '^trunk ' $(call LOGS,diopside_str)/4_trunk_report.log
+.PHONY: trunk-report

@@ -35,12 +35,22 @@ foreach lane $lanes {
   lappend lane_x $x
 }
 
-# each lane's RAMs beneath it in its slots, tops aligned under the
-# partition, where the enables and clocks sit on the macro's pin edge.
+# each lane's RAMs beneath it in its slots, where the enables and clocks sit
+# on the macro's pin edge. Each RAM snapped down from the partition's gap
+# gives a top edge; the lowest of these is the one top line under the
+# partitions, and every RAM is snapped down from that line, so that no
+# shorter RAM's top and halo rise into the rows of the channel under the
+# partitions, where the core_clk trunk nodes and repeaters stand. The
+# heights differ by 5.6 um, not a multiple of the grid, so a shorter RAM's
+# top lies up to one grid step below the line; the grid keeps the RAM pins
+# on the M4 tracks.
+set ram_top [tcl::mathfunc::min {*}[lmap ram [str_rams] {
+  set height [str_um [[$ram getMaster] getHeight]]
+  expr { [str_snap_down [expr { $lane_y - $::str_ram_gap - $height }] $::str_grid_y] + $height } }]]
 foreach ram [str_rams] {
   lassign [str_ram_owner $ram] owner group
   set x [expr { [lindex $lane_x [lsearch $lanes $owner]] + [lindex [dict get $zones $group] 0] + $::str_ram_channel }]
-  set y [str_snap_down [expr { $lane_y - $::str_ram_gap - [str_um [[$ram getMaster] getHeight]] }] $::str_grid_y]
+  set y [str_snap_down [expr { $ram_top - [str_um [[$ram getMaster] getHeight]] }] $::str_grid_y]
   $ram setOrient R0
   $ram setLocation [str_dbu $x] [str_dbu $y]
   $ram setPlacementStatus FIRM
