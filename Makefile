@@ -217,7 +217,9 @@ LANE_SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_FLAGS ?=
 signoff_bg = { signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/$(1).rc; } &
-signoff_end = tail -n 4 $(SIGNOFF_LOGS)/$(1).log; [ "$$(cat $(SIGNOFF_LOGS)/$(1).rc)" = 0 ] || status=1
+# SIGNOFF OPEN and PARTIAL exit 0 too, so the verdict line is read
+signoff_end = tail -n 4 $(SIGNOFF_LOGS)/$(1).log; [ "$$(cat $(SIGNOFF_LOGS)/$(1).rc)" = 0 ] && \
+	tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS $(1):' || status=1
 # make -n prints the stages that would run and runs no check, as stage.py
 # reads the flags
 dry_run = $(and $(filter-out -% %=%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
