@@ -186,6 +186,16 @@ for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
 Added together, the worst drops of the two levels come to 1.00% on VDD
 and 1.05% on VSS, against the block's 2.5%.
 
+.. figure:: images/diopside_str_ir.png
+   :alt: static IR drop of the top, VDD above VSS
+
+   Static IR drop of the top in its sign-off run
+   (``runs/clean_build_signoff.rst``), VDD above VSS, from no drop (blue)
+   to the worst 5.5 mV (red), each pin drawn over 5 x 5 pixels (``make
+   excerpts``, ``scripts/ir_map.py``). The red and orange points are the
+   single pins that sign-off's drop analysis gives each partition and
+   RAM, at the middle of its outline.
+
 Clocks
 ------
 

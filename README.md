@@ -12,13 +12,53 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 
 ![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The top as signed off, 920.16 x 183.60 um: the eight partitions along
-the north edge as hardened blocks, each lane's four RAMs beneath them,
-and the top's logic in the band along the south edge with each lane's
-stages on the way to its channel (third build after its timing and
-threshold ECOs, flow of commit 50a26f0).
-The partition after routing, 105.84 um square on M1 to M5, is shown in
+The top as signed off, 920.16 x 183.60 um, with the eight partitions
+along the north edge, each lane's four RAMs beneath them and the top's
+logic in the band along the south edge (third build after its timing and
+threshold ECOs, flow of commit 50a26f0). The routed partition is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
+
+## Targets and results
+
+Figures come from the release sign-off runs of both levels in `make
+signoff` of commit ac8e4f3 on a build from an empty `build/`, and flat
+figures from `make flat-timing` and `make clock-report` in the same run,
+on those runs' netlists and extraction (`runs/clean_build_signoff.rst`).
+The earlier `make signoff` of commit fc16573 gave the same figures.
+Figures that rest on the SRAMs' typical-only model are estimates.
+`doc/reports/` holds excerpts of these runs: the worst setup and hold
+path of each path group by mode and level, the flat timing report and
+the clock report.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
+| Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
+| Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
+| Partition cells | 29,000 planned | 42,074 at synthesis, 43,930 placed | lane sign-off |
+| Partition utilization | 58 +/- 4% | 59.6% | `make check-targets` |
+| Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
+| Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 920.16 x 183.60 um, 5.01:1, 168,941 um2 | top sign-off goals |
+| Partition setup, SS | 0 | +43.0 ps (func), +2,460 ps (shift) | lane sign-off |
+| Partition hold, SS / TT / FF | 0 | +13.3 / +9.2 / +2.4 ps (func), +1.8 ps FF (shift) | lane sign-off |
+| Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 235.5 ps mean, clock slew 55.9 ps TT | lane sign-off |
+| Top setup, SS | 0 | +50.3 ps (func), +2,509 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF | 0 | +8.8 / +16.0 / +4.2 ps (func), +4.2 ps FF (shift) | top sign-off |
+| Top clock slew, TT | 60 ps | 35.7 ps | top sign-off |
+| core_clk, block pin to partition pins, flat SS | 300 ps | 285.9 to 303.3 ps (lane 4 over) | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | 262.8 ps | `make clock-report` |
+| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.1 ps, skew 81.0 ps (55.0 ps FF) | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 528.8 ps | `make clock-report` |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 243 to 244 ps, 13.9 ps | `make clock-report` |
+| Flat setup and hold, func, SS / FF | 0 | setup +38.1 ps SS, hold +4.2 ps FF (core_clk), +10.1 ps SS (ctl_clk) | `make flat-timing` |
+| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
+| Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
+| Shift hold between levels, SS / FF | 0 | at least 74.7 / 24.6 ps | `make flat-timing` |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.285% partition, 0.785% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.03 mW a partition, 345.6 mW the block with its RAMs (estimate) | lane and top sign-off |
+| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top) | lane and top sign-off |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
+| Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
 ## Status
 
@@ -114,129 +154,20 @@ Open (each listed in `signoff/pending` with its figures):
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
 
-## Targets and results
-
-Figures come from the release sign-off runs of both levels in `make
-signoff` of commit ac8e4f3 on a build from an empty `build/`, and flat
-figures from `make flat-timing` and `make clock-report` in the same run,
-on those runs' netlists and extraction (`runs/clean_build_signoff.rst`).
-The earlier `make signoff` of commit fc16573 gave the same figures.
-Figures that rest on the SRAMs' typical-only model are estimates.
-`doc/reports/` holds excerpts of these runs: the worst setup and hold
-path of each path group by mode and level, the flat timing report and
-the clock report.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
-| Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
-| Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
-| Partition cells | 29,000 planned | 42,074 at synthesis, 43,930 placed | lane sign-off |
-| Partition utilization | 58 +/- 4% | 59.6% | `make check-targets` |
-| Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
-| Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 920.16 x 183.60 um, 5.01:1, 168,941 um2 | top sign-off goals |
-| Partition setup, SS | 0 | +43.0 ps (func), +2,460 ps (shift) | lane sign-off |
-| Partition hold, SS / TT / FF | 0 | +13.3 / +9.2 / +2.4 ps (func), +1.8 ps FF (shift) | lane sign-off |
-| Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 235.5 ps mean, clock slew 55.9 ps TT | lane sign-off |
-| Top setup, SS | 0 | +50.3 ps (func), +2,509 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF | 0 | +8.8 / +16.0 / +4.2 ps (func), +4.2 ps FF (shift) | top sign-off |
-| Top clock slew, TT | 60 ps | 35.7 ps | top sign-off |
-| core_clk, block pin to partition pins, flat SS | 300 ps | 285.9 to 303.3 ps (lane 4 over) | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | 262.8 ps | `make clock-report` |
-| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.1 ps, skew 81.0 ps (55.0 ps FF) | `make clock-report` |
-| ctl_clk insertion, SS | 714 ps | 528.8 ps | `make clock-report` |
-| rx_clk insertion and skew, SS | 350 ps, 80 ps | 243 to 244 ps, 13.9 ps | `make clock-report` |
-| Flat setup and hold, func, SS / FF | 0 | setup +38.1 ps SS, hold +4.2 ps FF (core_clk), +10.1 ps SS (ctl_clk) | `make flat-timing` |
-| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
-| Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
-| Shift hold between levels, SS / FF | 0 | at least 74.7 / 24.6 ps | `make flat-timing` |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.285% partition, 0.785% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.03 mW a partition, 345.6 mW the block with its RAMs (estimate) | lane and top sign-off |
-| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top) | lane and top sign-off |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
-| Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
-
-![static IR drop of the top, VDD above VSS](doc/images/diopside_str_ir.png)
-
-Static IR drop of the top in its sign-off run, VDD above VSS, from no
-drop (blue) to the worst 5.5 mV (red), each pin drawn over 5 x 5 pixels
-(`make excerpts`, `scripts/ir_map.py`). The red and orange points are
-the single pins that sign-off's drop analysis gives each partition and
-RAM, at the middle of its outline.
-
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, the unit benches, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the partition through
-placement with its placement and floorplan checks on the globally placed
-database, the top's synthesis on the placed partition's views, and
-`signoff run --early` on both levels. It closes with a line `N passed, N
-failed`. On a clean checkout of 13e44fa with an empty HOME it passed all eight
-checks in 26 min 17 s, at low priority beside a layout run.
+lock,design,bench,mutants,coverage` and `signoff run --early` on both
+levels, and the partition through placement with its placement and
+floorplan checks, and closes with a line `N passed, N failed`.
 
-| Target | What it builds |
-|---|---|
-| `make str_lane-final` | the partition through scan, clock tree, routing, fill and GDS, in `build/str_lane/` |
-| `make abstract` | the partition's LEF and slow, fast and typical Liberty views, each from a session of its own, from the routed database (`ABSTRACT_STAGE=3_place` or `5_1_grt` for an early top) |
-| `make diopside_str-final` | the top through GDS on the partition's views |
-| `make handoff` | GDS, netlist, SPEF, SDC of both modes, pin files, LEF and Liberty of both levels in `build/handoff/` |
-| `make signoff` | every level from a clean checkout with the top's ECOs, `signoff run` on both, then the checks below: the partition's sign-off beside the top's build, the top's beside `check-scan`, `check-xprop` and `check-targets LEVEL=both`, then `flat-timing`, `clock-report` and `handoff`, which read the top's sign-off extraction; logs in `build/signoff_logs/` |
-| `make check-scan`, `make check-xprop` | scan shift through every chain, and the four-state reset simulation, on the final netlists |
-| `make flat-timing`, `make clock-report` | flat timing of both levels in sta, and skew and insertion per clock |
-| `make check-targets` | utilization, channels, aspect, SLVT share and routing layers of a database |
-| `make excerpts EXCERPT_RUN=...` | `doc/reports/` (worst paths by path group and mode, flat timing and clock reports) and the IR map, from the runs in `build/signoff/` |
-| `make eco LEVEL=...`, `make eco-vt LEVEL=...` | a timing ECO on a routed level, a corner a session on the flow's extraction, as a flow variant of its own, and after it the threshold ECO for slew; `make diopside_str-eco` runs both on the top |
-| `make str_lane-report`, `make diopside_str-report` | timing summaries of the placed levels |
-| `make -C tb/unit all` | the unit benches |
-| `python3 tests/gen_cases.py` | the generated test cases in `tests/cases/` |
-
-Each stage of the flow runs through `scripts/stage.py`, which keeps a stamp
-for it in `build/LEVEL/stamps/`. The stamp holds the stage's key, a hash of
-the previous stage's key, the values of the settings that the stage reads,
-the contents of the files that they name (RTL, constraints, our scripts,
-the platform's files and, for the top, the partition's views and GDS), the
-tool versions and the thread count, together with hashes of the results
-that the next stage reads. A stage whose key and results match its stamp
-is re-dated for the flow's make and skipped. Otherwise its results and
-those of every later stage are removed and the stage runs. A new checkout
-beside a kept `build/` therefore rebuilds nothing, and an edit restarts the
-flow at the first stage that reads it (a change of `PLACE_DENSITY` at
-placement, of the constraints at `1_synth`). `make -n TARGET` prints each
-stage as current or with the reason it would run. A build from before the
-stamps is taken as it stands with `make TARGET ADOPT=1`, which stamps the
-results that are there and runs nothing, so it must only be used when they
-were built from the checked-out sources. A change to a recipe in the
-Makefile, such as the top's hold sessions, is not seen; the stage's stamp
-must be removed to rerun it. Two stamps follow more than content. The
-threshold ECO's key reads the flow's SDC wrapper, which names the
-checkout's path, so a checkout at another path beside a kept `build/`
-reruns that stage (3 minutes). A GDS carries the date it was written, so
-a build from an empty `build/` gives the top's `finish` stage another
-key than an earlier build did, although the partition's layout compares
-identical in KLayout (`runs/clean_build_signoff.rst`).
-
-Which stage reads a setting follows the flow's own variable list and the
-scripts that each stage runs, with the exceptions listed in
-`scripts/stage.py`. A setting of `config.mk` that no stage is seen to read
-counts for yosys, so that it reruns everything rather than nothing.
-
-The thread count of each stage is fixed in `mk/stages.mk`, because a stage
-repeats exactly only at the same count. A trial at fewer threads
-(`make str_lane-place str_lane_place_THREADS=4`) reruns the stage, and the
-next plain run redoes it at the fixed count.
-
-| Stages | `str_lane` | `diopside_str` |
-|---|---|---|
-| yosys (`1_1`, `1_2`), synth (`1_synth`) | 4 | 4 |
-| floorplan | 8 | 6 |
-| place, grt (`5_1`) | 12 | 12 |
-| cts | 12 | 6 |
-| route | 12 | 12 |
-| finish | 12 | 6 |
-| abstract | 4 | 4 |
-| eco | 4 | 12 |
-| eco_vt | 4 | 4 |
+`make signoff` builds every level from a clean checkout to GDS with the
+top's ECOs, then runs `signoff run` on both levels, the project's own
+checks and the hand-off views. It takes hours, so it runs outside CI.
+The make targets, the stage keys by which the flow rebuilds only what
+changed, and the thread count of each stage are described in
+[doc/flow.rst](doc/flow.rst).
 
 Required tools, as installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
@@ -257,5 +188,5 @@ routed ones (`make route-pictures`).
 | `flow/` | the implementation scripts of each level |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface manual, constraints, model and design review |
+| `doc/` | specification, interface manual, constraints, integration notes, build flow, model and design review |
 | `runs/` | the run table and the records of runs that decided something |
