@@ -41,3 +41,9 @@ Fault put in                                    Output
 a setup report whose one path has no slack line ``report_excerpts: a path in .../timing/func/SS/setup.rpt lacks its start, end, group or slack line``
 a voltage file with a letter for a Y location   ``ir_map: .../VDD.voltage.csv:2: unparsed line ['a', 'VDD', 'M1', '1.0', 'zz', '0.7']``
 =============================================== ======================================================================
+
+The verdict test of ``make signoff`` (``signoff_end`` in the Makefile) was
+run through make on a scratch log folder (not kept). A log whose last line
+was ``SIGNOFF OPEN str_lane: 27 passed; open: clocks`` with exit code 0
+set the target's status to failed, and the same log ending in ``SIGNOFF
+PASS str_lane: 28 passed`` left it passed.
