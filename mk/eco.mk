@@ -14,17 +14,22 @@ ECO_PARASITICS ?= $(call RESULTS,$(LEVEL))/6_final.spef
 ECO_SDC = $(wildcard $(CURDIR)/constraints/$(LEVEL)/eco.sdc)
 # hold margin of the ECO's repair, in ps
 ECO_HOLD_MARGIN ?= 8
+# setup margin of the ECO's repair, in ps: the flow's own for the
+# partition, wider on the top (see the top's ECO target)
+ECO_SETUP_MARGIN ?= 5
 ECO_RESULTS = $(BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_LOGS = $(BUILD)/$(LEVEL)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
 
 eco_session = $(call run,$(LEVEL),flow/common/eco.tcl,eco_$(1),eco) FLOW_VARIANT=$(ECO_VARIANT) \
-	CORNERS=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(ECO_PARASITICS) ECO_ROUTE=$(5) ECO_SDC='$(ECO_SDC)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	CORNERS=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(ECO_PARASITICS) ECO_ROUTE=$(5) ECO_SDC='$(ECO_SDC)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 eco_passed = grep -q '^\[INFO FLW-0940\] ECO at $(1):' $(ECO_LOGS)/eco_$(1).log
 
 # each session reads the routed level's parasitics, and the fast one also
 # routes what both changed
 eco: $(LEVEL)-final
 	@+$(call stage,$(LEVEL),eco,--after finish --setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		--setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		--reads flow/common/eco.tcl $(ECO_PARASITICS) $(ECO_SDC) \
 		--makes 'results/asap7/$(LEVEL)/$(ECO_VARIANT)/*') $(MAKE) --no-print-directory eco-sessions
 

@@ -7,11 +7,11 @@ diopside_str,die_area_um2,168941
 diopside_str,die_aspect,5.01176
 diopside_str,excepted_endpoints,28
 diopside_str,exceptions,13
-diopside_str,hold_slack_ns,0.004175
+diopside_str,hold_slack_ns,0.008055
 diopside_str,max_delays_ns,2.5
 diopside_str,period_ns,1
 diopside_str,power_mw,345.603
-diopside_str,setup_slack_ns,0.050294
+diopside_str,setup_slack_ns,0.082597
 diopside_str,synth_cells,2368
 diopside_str,timed_endpoints,12254
 diopside_str,wire_length_um,354930

@@ -79,7 +79,7 @@ repair_design -verbose
 # no buffer removal: removing a buffer under incremental global routing
 # stopped the top's first ECO with GRT-0703 (no route segment at the pin
 # position) when the merged route was checked
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_buffer_removal -verbose
 
 # legalise new and resized cells only
