@@ -153,10 +153,10 @@ diopside_str-final: diopside_str-route
 
 str_lane-eco:
 	@+$(MAKE) --no-print-directory eco LEVEL=str_lane
-# the top's ECO repairs setup below 30 ps. The rebuilt top left routing
-# at +5 ps on a ctl_clk to core_clk path through hold buffers that shift
-# and functional paths share, and flat timing has read about 12 ps below
-# the top's own session.
+# the top's ECO repairs setup below 30 ps. The top rebuilt on the aligned
+# RAM row left routing at +5.7 ps on a ctl_clk to core_clk path through
+# hold buffers that shift and functional paths share. The margin covers
+# flat timing, which read 12 ps below the top's own session in release 1.0.
 diopside_str-eco: diopside_str-final
 	@+$(MAKE) --no-print-directory eco-vt LEVEL=diopside_str ECO_SETUP_MARGIN=30
 .PHONY: str_lane-eco diopside_str-eco

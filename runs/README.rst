@@ -45,3 +45,4 @@ The records:
 - ``top_third_build.rst``: the top's third build with trunk taps, spread clock buffers and finer delay lines, the completed timing ECO, the threshold ECO, and the patch wires that the ECO dropped
 - ``top_third_signoff.rst``: the corrected ECO's result signed off (SIGNOFF PASS at both levels), the power figures, the own checks on it and the trunk share's cause
 - ``clean_build_signoff.rst``: both levels built from an empty build folder on a new machine, signed off, and the top's power recorded again, then the release make signoff from empty
+- ``top_ram_row_trunk.rst``: the top rebuilt with every RAM under one top line, the trunk nodes at their points and lane 4's share met, the ECO's setup margin on the top, and the release make signoff that passes every check
