@@ -217,11 +217,21 @@ runs no check.
      - 11
      - ``-j`` of the top's ``signoff run``
 
-The release build of commit ac8e4f3 was made from an empty ``build/``
-with release runs at both levels, and took 4 h 50 min
-(``runs/clean_build_signoff.rst``)::
+Release 1.1 was signed off by this command on a clean checkout of
+commit f686f4c, with a kept ``build/`` whose stages were all current. It
+took 102 min 43 s, bound by the top's scan shift simulation (one thread,
+60 min) beside the top's sign-off (``runs/top_ram_row_trunk.rst``)::
 
   make signoff LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
+
+Release 1.0 was made by the same command from an empty ``build/`` at
+commit ac8e4f3 and took 4 h 50 min (``runs/clean_build_signoff.rst``).
+
+The top's trunk is judged before detailed routing with ``make
+trunk-report`` on the database after the tree or after global routing.
+Its arrivals, on estimated wires, stood 85 to 95 ps above the clock
+report's trunk shares of the same build, and the gap was not traced, so
+only the spread between lanes and each node's place are compared.
 
 Continuous integration
 ----------------------
@@ -273,5 +283,6 @@ closes with a line ``N passed, N failed``.
 
 ``ci-flow`` runs the whole placement stage rather than stopping at global
 placement, so that its stamp serves the top's synthesis. On a clean
-checkout of 13e44fa with an empty HOME, ``make ci`` passed all eight
-checks in 26 min 17 s, at low priority beside a layout run.
+checkout of f686f4c with an empty HOME, ``.ci/run`` passed all eight
+checks in 12 min 39 s, at low priority beside a sign-off run's scan
+simulation.

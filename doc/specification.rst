@@ -816,7 +816,10 @@ busier channel carries the 256 signals of the spectrum and output macros
 on 277 M3 and 208 M5 tracks. The macro row is 53.4 um wide and leaves
 about 46 um of the 99.4 um lane pitch for the lane input bus, which rises
 past its west end, and the carrier bus, which descends past its east end.
-The top's logic fills a band along the south edge. Its middle, between
+Every macro has its top edge on one line under the partitions, whatever
+its height, so that the rows of the channel between the macros and the
+partitions, where the core_clk trunk nodes fall, run unbroken. The top's
+logic fills a band along the south edge. Its middle, between
 lanes 3 and 4, holds the AXI slave, register file, alignment and clock
 root, and each lane's stages and port buffers lie under that lane. The
 register stages of a signal between the top and a partition are at most

@@ -174,8 +174,10 @@ Flat hold ctl_clk at SS is 0.4 ps lower and the top's hold at SS and TT
 Not checked
 -----------
 
-The trunk report runs on estimated wires only; the routed trunk is read
-by the clock report on sign-off's extraction. The bench's ten runs took
+The trunk report runs on estimated wires only, and its arrivals stood
+85 to 95 ps above the clock report's shares of the same build, a gap
+that was not traced. It served to compare lanes and node places, and the
+routed trunk was judged by the clock report on sign-off's extraction. The bench's ten runs took
 37.4 and 38.2 s in the release runs, and 42.4 s in the top's run of the
 first sign-off above, on a machine that ran a second ``make signoff`` at
 the same time. Sign-off advises 40 s, so the margin depends on the load
