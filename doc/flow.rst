@@ -103,13 +103,18 @@ scripts that each stage runs, with the exceptions listed in
 ``scripts/stage.py``. A setting of ``config.mk`` that no stage is seen to
 read counts for yosys, so that it reruns everything rather than nothing.
 
-Two stamps follow more than content. The threshold ECO's key reads the
-flow's SDC wrapper, which names the checkout's path, so a checkout at
-another path beside a kept ``build/`` reruns that stage (3 minutes). A
-GDS carries the date it was written, so a build from an empty ``build/``
+Three stamps follow more than content. The threshold ECO's key was seen
+to read the flow's SDC wrapper, which names the checkout's path, so a
+checkout at another path beside a kept ``build/`` reran that stage (3
+minutes). In the sign-off of release 1.1 the same stage, stamped in one
+checkout, was current in another, so the cause is not settled. A GDS
+carries the date it was written, so a build from an empty ``build/``
 gives the top's ``finish`` stage another key than an earlier build did,
 although the partition's layout compares identical in KLayout
-(``runs/clean_build_signoff.rst``).
+(``runs/clean_build_signoff.rst``). ``make handoff`` writes the top's
+abstract constraints (``6_final_abstract.sdc``) among the threshold ECO's
+results, which that stage's stamp does not hold, so a ``make`` after the
+hand-off reruns the threshold ECO and every step after it.
 
 Thread counts
 -------------

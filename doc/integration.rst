@@ -12,20 +12,22 @@ supply pins are M7 straps over the whole block. The chip drives
 divided from core_clk inside the block.
 
 Both levels pass sign-off in release runs (``signoff run --release``,
-SIGNOFF PASS with 28 checks for the partition and 30 for the block). Both
-were built from an empty build folder by ``make signoff`` on a clean
-checkout of commit ac8e4f3, which is release 1.0
-(``runs/clean_build_signoff.rst``). The block's layout is that of its
-third build after the timing and threshold ECOs
-(``runs/top_third_signoff.rst``): every stage key of the rebuild through
-routing equals that build's, the ECOs made the same changes, and every
-recorded figure but the power is the same. The sign-off, flat timing and
-clock figures below come from that ``make signoff``, and the places of
-pins and macros were read from the routed database of an earlier build
-from empty with the same stage keys. Each figure names its run. One
-figure of the block's own checks is missed: lane 4's share of the
-core_clk trunk (see Clocks and Known limits). Figures that rest on the
-SRAMs' typical-only model are marked as estimates.
+SIGNOFF PASS with 28 checks for the partition and 30 for the block, the
+block's record compared). Both runs come from one ``make signoff`` on a
+clean checkout of commit f686f4c, which is release 1.1
+(``runs/top_ram_row_trunk.rst``). That run kept the build folder in which
+the block had been rebuilt from its floorplan, and every stage was
+current. Flat timing, the clock report, scan shift, four-state reset,
+the targets and the hand-off checks passed in the same run, and the
+target exited 0, so no figure of either level is missed. The sign-off,
+flat timing and clock figures below come from that ``make signoff``, and
+the places of pins and macros are those of its routed database.
+
+The partition's stage keys are those of release 1.0 (commit ac8e4f3,
+``runs/clean_build_signoff.rst``), and the block's floorplan differs
+from release 1.0 only in the height at which the 64x64 RAMs stand.
+Each figure names its run. Figures that rest on the SRAMs' typical-only
+model are marked as estimates.
 
 Outline and layers
 ------------------
@@ -40,21 +42,24 @@ Outline and layers
    * - Block outline
      - 920.16 x 183.60 um, 168,941 um2, aspect 5.01. The goals are at
        most 178,000 um2 and an aspect of 4.75 to 5.25
-     - block sign-off, ``runs/clean_build_signoff.rst``
+     - block sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
    * - Partition outline
      - 105.84 um square, 11,202 um2
-     - partition sign-off, ``runs/clean_build_signoff.rst``
+     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
    * - Partition places
      - lower left corner of ``u_laneN`` at x = 10.8 + 114.48 N um,
        y = 75.6 um, all in orientation R0
-     - routed database of the current build
+     - routed database of release 1.1
    * - SRAM row
      - four macros a lane, all in orientation R0. The 128x64 macros span
-       y = 36.72 to 70.32 um and the 64x64 macros y = 43.2 to 71.2 um.
-       The west edges of ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and
-       ``u_outN`` lie 32.832, 50.112, 67.392 and 84.672 um east of the
-       west edge of ``u_laneN``
-     - routed database of the current build
+       y = 36.72 to 70.32 um and the 64x64 macros (``u_dlyN``) y = 41.04
+       to 69.04 um. Every RAM is snapped down on the 2.16 um grid from one
+       top line (the lowest of the RAMs' own top edges), so the tops of
+       the 64x64 macros stand 1.28 um under the line and their halo
+       leaves the channel rows under the partitions. The west edges of
+       ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and ``u_outN`` lie 32.832,
+       50.112, 67.392 and 84.672 um east of the west edge of ``u_laneN``
+     - routed database of release 1.1
    * - Routing and obstruction
      - M1 to M7. The LEF obstructs M1 to M7 over the whole outline
      - hand-off LEF
@@ -68,8 +73,8 @@ Pins
 ----
 
 All 961 signal pins lie on the south edge on M5, each 0.024 um wide and
-0.192 um deep, on a pitch of 0.144 um or more. The places below were read
-from the routed database of the current build, from which ``make
+0.192 um deep, on a pitch of 0.144 um or more. The places below are
+those of the routed database of release 1.1, from which ``make
 handoff`` writes ``diopside_str_pins.csv`` with every pin's exact place.
 From west to east the groups are as follows.
 
@@ -129,8 +134,8 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are pins on M7, 170 straps each, 0.544 um wide on a
 5.4 um pitch and running the height of the core. The chip connects them
-from M8. The grid beneath them is as follows, as read from the routed
-database of the current build.
+from M8. The grid beneath them is as follows, as it stands in the routed
+database of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +181,12 @@ for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
    * - ``str_lane``
      - 1.5%
      - 0.285%, 0.264% (2.0 mV, 1.85 mV)
-     - partition sign-off, ``runs/clean_build_signoff.rst``
+     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
    * - ``diopside_str``
      - 1.0%
      - 0.717%, 0.785% (5.02 mV, 5.5 mV), at the supply point of
        ``u_lane6``
-     - block sign-off, ``runs/clean_build_signoff.rst``
+     - block sign-off, ``runs/top_ram_row_trunk.rst``
 
 Added together, the worst drops of the two levels come to 1.00% on VDD
 and 1.05% on VSS, against the block's 2.5%.
@@ -189,8 +194,8 @@ and 1.05% on VSS, against the block's 2.5%.
 .. figure:: images/diopside_str_ir.png
    :alt: static IR drop of the top, VDD above VSS
 
-   Static IR drop of the top in its sign-off run
-   (``runs/clean_build_signoff.rst``), VDD above VSS, from no drop (blue)
+   Static IR drop of the top in the release run of commit f686f4c
+   (``runs/top_ram_row_trunk.rst``), VDD above VSS, from no drop (blue)
    to the worst 5.5 mV (red), each pin drawn over 5 x 5 pixels (``make
    excerpts``, ``scripts/ir_map.py``). The red and orange points are the
    single pins that sign-off's drop analysis gives each partition and
@@ -232,32 +237,32 @@ taken off, and skew is the spread of mean arrivals.
      - FF
      - Limit
    * - core_clk insertion, pin to the latest register
-     - 566.1 ps
-     - 367.0 ps
+     - 555.5 ps
+     - 358.4 ps
      - 595 ps
    * - core_clk skew over all registers and SRAM clock pins
-     - 81.0 ps
-     - 55.0 ps
+     - 63.1 ps
+     - 44.1 ps
      - 100 ps
    * - core_clk to the partition pins (trunk)
-     - 285.9 to 303.3 ps
-     - 189.8 to 204.8 ps
-     - 300 ps, lane 4 over at SS
+     - 287.3 to 292.9 ps
+     - 191.2 to 196.4 ps
+     - 300 ps
    * - core_clk inside a partition
-     - 262.5 to 262.8 ps
-     - 161.9 to 162.2 ps
+     - 262.5 to 262.6 ps
+     - 162.0 ps
      - 265 ps
    * - core_clk to the top's registers
-     - 536.1 ps
-     - 342.3 ps
+     - 541.2 ps
+     - 336.4 ps
      -
    * - core_clk to the SRAM clock pins (estimate)
-     - 526.5 ps
-     - 340.5 ps
+     - 522.1 ps
+     - 349.7 ps
      -
    * - ctl_clk insertion
-     - 528.8 ps
-     - 304.0 ps
+     - 531.6 ps
+     - 306.4 ps
      - 714 ps
    * - rxN_clk insertion from the block pin
      - 256.8 to 260.3 ps
@@ -272,19 +277,16 @@ taken off, and skew is the spread of mean arrivals.
      - 14.1 ps
      - 80 ps
 
-All rows come from ``make clock-report`` on both levels of the third
-build, extracted by their sign-off runs (``runs/top_third_signoff.rst``;
-``doc/reports/clock_report.txt`` holds the report). The current build
-has the same layout. Lane 4's trunk is 3.3 ps over its share: each
-partition's delay-line RAM, whose top edge stands 0.88 um above the
-other three, cuts with its halo the rows of the channel under the
-partition's middle, where the trunk's nodes fall, so the nodes stand 9
-to 12 um east of their points and lane 4's last trunk wire is the
-longest. The insertion and skew that the chip sees pass. The block's
-Liberty views give core_clk's clock tree paths without the 5% derate
-that these figures carry, taken from the timer's clock latency with the
-partition's own tree included. The block's views have no clock tree path
-for ``rx0_clk`` to ``rx7_clk``: the chip takes the rx insertion from the
+All rows come from ``make clock-report`` on both levels in the release
+run of commit f686f4c, on the extraction of their sign-off runs
+(``runs/top_ram_row_trunk.rst``), and ``doc/reports/clock_report.txt``
+holds the report. Every node of the trunk stands at the point that the
+tree script asks for (``make trunk-report`` after the tree), and the
+partitions' clock pins spread 5.6 ps at SS. The block's Liberty views
+give core_clk's clock tree paths without the 5% derate that these
+figures carry, taken from the timer's clock latency with the partition's
+own tree included. The block's views have no clock tree path for
+``rx0_clk`` to ``rx7_clk``: the chip takes the rx insertion from the
 table above.
 
 A lane's input is timed from its rx clock at the block pin, because the
@@ -395,12 +397,12 @@ top's own flip-flops to ``scan_out[i]``.
 Partition chains 3 and 7 each hold one inverting step. A load of the
 longest chain takes 7,208 cycles, 36.0 us at 200 MHz. The partition's
 counts were confirmed by the scan shift simulation of its routed netlist
-in the current build (``make check-scan``, 7,074 flops, 1,834 shift
-cycles). The top's counts are those that its placement step reported
-when it linked the chains. The shift simulation of the signed-off
-netlist passed through all eight chains (57,615 flops, 14,480 shift
-cycles, ``runs/clean_build_signoff.rst``). The reset synchronizers
-are on no chain.
+in the release run of commit f686f4c (``make check-scan``, 7,074 flops,
+1,834 shift cycles). The top's counts are those that its placement step
+reported when it linked the chains. The shift simulation of the
+signed-off netlist passed through all eight chains in the same run
+(57,615 flops, 14,480 shift cycles, ``runs/top_ram_row_trunk.rst``).
+The reset synchronizers are on no chain.
 
 SRAM views
 ----------
@@ -450,22 +452,23 @@ run.
      - Run
    * - one partition's logic
      - 15.03 mW
-     - partition sign-off, ``runs/clean_build_signoff.rst``
+     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
    * - eight partitions
      - 120.2 mW
      - eight times the above, as the block's sign-off counts them
    * - the top's own cells
      - 4.9 mW
-     - block sign-off, ``runs/clean_build_signoff.rst``
+     - block sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
    * - 32 SRAMs as their typical view gives them (estimate)
      - 176.4 mW
-     - block sign-off
+     - block sign-off of release 1.1
    * - 32 SRAMs at the requirements' 1.5 and 1.0 mW
      - 44.0 mW
-     - block sign-off
+     - block sign-off of release 1.1
    * - block figure of the sign-off (estimate)
      - 345.6 mW
-     - block sign-off
+     - block sign-off, ``runs/top_ram_row_trunk.rst``, the same as in
+       release 1.0
 
 The block's sign-off figure is the sum of the rows above it. It counts
 each partition with the power of the partition's own sign-off run, and
@@ -555,26 +558,30 @@ these.
    * - Item
      - Figure
      - Run
-   * - core_clk trunk
-     - lane 4's trunk 303.3 ps against its 300 ps share at SS; insertion
-       566.1 ps and skew 81.0 ps pass. Three layouts have missed the
-       share, and the current build repeats the last of them
-     - ``make clock-report``, ``runs/top_third_signoff.rst``
+   * - bench time
+     - the ten runs take 37.4 to 42.4 s, against the 40 s that sign-off
+       advises. The bench is unchanged, and its time follows the load of
+       the machine
+     - both release runs and the block's first sign-off run of
+       ``runs/top_ram_row_trunk.rst``
    * - surviving mutants
      - both levels meet their bars (block 29 of 30 and 19 of 20 control
        mutants caught, partition 28 of 30 and 20 of 20). Each survivor
        is named in ``signoff/pending``
-     - both sign-off runs of ``runs/clean_build_signoff.rst``
+     - both release runs of ``runs/top_ram_row_trunk.rst``
    * - features no run reaches
      - ``CRC_ERRORS`` saturation, ``SLIP_COUNT`` wrap and a
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
 
-The testbench's ten runs take 33.4 s in the partition's sign-off and
-34.1 s in the block's (``runs/clean_build_signoff.rst``), within the
-40 s budget. The same testbench took 51 to 62 s on the slower machine
-used before, so the margin depends on the machine that runs it.
+The testbench's ten runs took 37.4 s in the partition's release run and
+38.2 s in the block's release run of commit f686f4c, and 42.4 s in the
+block's run of the first sign-off of the rebuilt block (commit 88222cc),
+on a machine that ran a second ``make signoff`` at the same time
+(``runs/top_ram_row_trunk.rst``). Sign-off advises 40 s for the ten runs
+together, because gate and mutant runs repeat them, so the margin
+depends on the load of the machine.
 
 ``scan_out`` carries the last flip-flop of each chain and is defined in
 shift only. Chains 4 to 7 end on data registers of the top without a
@@ -593,8 +600,10 @@ middle, and the AXI4-Lite group follow the specification.
 What was run
 ------------
 
-Every row comes from one ``make signoff`` on a clean checkout of commit
-ac8e4f3 with an empty build folder (``runs/clean_build_signoff.rst``).
+Every row comes from one ``make signoff LANE_SIGNOFF_FLAGS=--release
+TOP_SIGNOFF_FLAGS=--release`` on a clean checkout of commit f686f4c with
+the build folder of the block's rebuild kept, every stage current
+(``runs/top_ram_row_trunk.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +612,8 @@ ac8e4f3 with an empty build folder (``runs/clean_build_signoff.rst``).
      - Partition
      - Block
    * - complete ``signoff run``
-     - release run in ``make signoff`` of commit ac8e4f3 from an empty
-       build folder, SIGNOFF PASS (28 checks)
+     - release run in ``make signoff`` of commit f686f4c, SIGNOFF PASS
+       (28 checks)
      - release run in the same ``make signoff``, SIGNOFF PASS (30
        checks, record compared)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
@@ -615,8 +624,8 @@ ac8e4f3 with an empty build folder (``runs/clean_build_signoff.rst``).
      - run in the same ``make signoff`` on both levels together at SS
        and FF, on their sign-off extraction. Hold inside the partition
        and every Gray bus pass
-     - the same run. Flat timing passes in both modes at both corners;
-       the clock report fails on lane 4's trunk share alone
+     - the same run. Flat timing passes in both modes at both corners,
+       and the clock report passes
    * - scan shift through every chain
      - run in the same ``make signoff`` on the routed netlist, passes
        (7,074 flops, 1,834 shift cycles)
@@ -632,15 +641,15 @@ ac8e4f3 with an empty build folder (``runs/clean_build_signoff.rst``).
      - run in the same ``make signoff``, passes
    * - ECO for the top's timing misses
      -
-     - run to completion (timing and threshold ECOs) as a stage of
-       ``make signoff``, with the same changes in every build
+     - timing ECO (setup margin 30 ps on the top) and threshold ECO run
+       as stages of ``make signoff``
    * - hand-off views
      - written by ``make handoff`` in the same ``make signoff``, SDC
        checks pass
      - written by ``make handoff`` in the same ``make signoff``, SDC
        checks pass
-   * - ``make signoff`` from a clean checkout with an empty ``build/``
-     - run to its end on commit ac8e4f3. Both sign-off runs and every
-       own check pass except the clock report, so the target ends with
-       a failure
+   * - ``make signoff`` from a clean checkout
+     - run to its end on commit f686f4c with the kept build folder. Both
+       sign-off runs and every own check pass, and the target exits 0
+       after 102 min 43 s
      - the same run
