@@ -73,7 +73,8 @@ Gray bus, the clock report, the scan shift through every chain, the
 four-state reset simulation, the targets and the hand-off views. The
 target exited 0 after 102 min 43 s, reusing a build folder whose stages
 were all current (`runs/top_ram_row_trunk.rst`). Later commits change
-only documents and run records. Figures that rest on the SRAMs'
+only documents, run records, the list of open items and one comment in
+the Makefile. Figures that rest on the SRAMs'
 typical-only view are estimates, and DRC runs on sign-off's sampled
 windows.
 
