@@ -278,3 +278,78 @@ same way. O1 to O8 are its findings.
        which puts the outer stages of lanes 0 and 7 under their
        neighbours, every hop below about 190 um.
      - top sign-off setup at SS
+
+Review of the spare cells and metal-only changes
+------------------------------------------------
+
+The plan's spare cells and metal-only change, added for release 1.2, were
+reviewed in the same way. E1 to E5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 20 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A fix that adds a register to the slip decision from a spare with
+       tied scan pins leaves every copy of the partition short of full
+       scan. Stitching it in later takes three more cuts and a new shift
+       link at FF, where the hold margin is 1.8 ps.
+     - Serious
+     - Spare flip-flops are links of their region's chain from the
+       start, with their data input tied. A fix reconnects only data
+       input and output.
+     - ``make check-scan`` (shift through every chain with the spares
+       in) and ``make spare-report``, which fails a spare flip-flop
+       outside a chain
+   * - E2
+     - A fix that adds a synchronized status bit or a third synchronizer
+       stage needs core_clk flip-flops beside the buffer's read side, and
+       a fix to a reset synchronizer needs that flip-flop's kind, which no
+       group had.
+     - Serious
+     - The receiver corner's groups carry core_clk and rx_clk
+       flip-flops. One flip-flop of the reset synchronizers' kind for
+       each domain stands beside the synchronizers at both levels.
+     - ``make spare-report`` by group, kind and clock, read against the
+       spare pictures of both levels
+   * - E3
+     - The top's run needs the partition's PASS on the same GDS and RTL,
+       so a top configuration that still names the released sources
+       fails ``levels``, and flat timing, the insertion split, shift
+       across the links and the alignment run go unchecked on the new
+       views.
+     - Serious
+     - Each partition change is paired with a top configuration on the
+       same changed sources, frozen against the released top (netlist,
+       clock tree, base layers), and ``make signoff`` runs the flat
+       scripts on the pair.
+     - the paired top configuration of a metal-only change, read by
+       ``signoff validate``, and the first metal-only change to the
+       partition
+   * - E4
+     - About 500 cells after global placement move the detailed
+       placement, add clock sinks and change hold repair and routing, so
+       a frozen table against release 1.1 fails on placement, netlist and
+       clock tree, and the narrow margins of 1.1 must be met again.
+     - Serious
+     - The spares are released as 1.2, rebuilt by make and signed off in
+       full at both levels with the flat scripts. Later frozen tables
+       start from 1.2.
+     - release 1.2's ``make signoff`` and its before-and-after table
+   * - E5
+     - A spare gate between two nearby registers makes a short path that
+       must cover 10 ps of uncertainty, and the groups had no delay cell.
+       A rerouted neighbour in a dense M1 to M5 region can lose its 2 ps
+       of hold margin.
+     - Serious, accepted in part
+     - Each group holds two hold delay cells, and each spare has a site
+       of padding on each side. A general hold target above the
+       specification's was not adopted for release 1.2, because the
+       change's own sign-off judges hold and the group's buffers and
+       delay cells repair it.
+     - the trial metal-only change at each level and its sign-off

@@ -10,6 +10,7 @@ set output [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
 read_db $input
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SPARE_PADDING_TCL)
 set block [ord::get_db_block]
 set corner $::env(CORNERS)
 

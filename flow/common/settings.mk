@@ -38,12 +38,17 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
 export PLACE_UTILIZATION = 58
 export UTILIZATION_TOLERANCE = 4
 export SCAN_TCL = $(FLOW_COMMON)/scan.tcl
+export SPARES_TCL = $(FLOW_COMMON)/spares.tcl
 export FLOW_GEOMETRY_TCL = $(FLOW_COMMON)/geometry.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_COMMON)/connect.tcl
+# spares are padded by a site in every stage that legalizes
+export SPARE_PADDING_TCL = $(FLOW_COMMON)/spare_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(SPARE_PADDING_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(SPARE_PADDING_TCL)
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: built for the registers, then the constraints are read again

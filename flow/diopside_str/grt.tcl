@@ -1,3 +1,4 @@
+source $::env(SPARE_PADDING_TCL)
 source [file join [file dirname [info script]] placement_search.tcl]
 
 # repair after global routing runs at the slow corner alone and cannot see

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_INPUT) 3_place.sdc
+source $::env(SPARE_PADDING_TCL)
 
 set ::clock_tree_built 1
 source $::env(STR_SDC_FILE)

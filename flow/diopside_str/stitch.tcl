@@ -6,6 +6,39 @@ foreach inst $::str_band_anchors {
   $inst setPlacementStatus PLACED
 }
 
+# spare groups in the band, one under each partition and three at the
+# central logic, clear of the channel rows where the trunk nodes stand
+source $::env(SPARES_TCL)
+set block [ord::get_db_block]
+set points [str_register_points]
+set core_root [str_net_root [[[lindex [str_lanes] end] findITerm core_clk] getNet]]
+set ctl_roots [lsearch -all -inline -not -exact [dict keys $points] $core_root]
+if { [llength $ctl_roots] != 1 } {
+  utl::error FLW 963 "Expected one control clock root besides $core_root, found: $ctl_roots."
+}
+set ctl_root [lindex $ctl_roots 0]
+set ctl_points [dict get $points $ctl_root]
+set band_y [expr { ([[$block getCoreArea] yMin] + [tcl::mathfunc::min {*}[lmap ram [str_rams] { [$ram getBBox] yMin }]]) / 2 }]
+set places {}
+foreach lane [str_lanes] {
+  lappend places band[expr { [llength $places] / 2 }] [expr { ([[$lane getBBox] xMin] + [[$lane getBBox] xMax]) / 2 }]
+}
+set centre [expr { round([tcl::mathop::+ {*}[lmap point $ctl_points { lindex $point 0 }]] / double([llength $ctl_points])) }]
+foreach index {0 1 2} offset {-20 0 20} {
+  lappend places centre$index [expr { $centre + [str_dbu $offset] }]
+}
+set cells 0
+foreach {group x} $places {
+  set clocks [list [list core [$block findNet $core_root] 2]]
+  if { [str_count_near $ctl_points $x $band_y [str_dbu 30]] >= 20 } {
+    lappend clocks [list ctl [$block findNet $ctl_root] 2]
+  }
+  incr cells [str_spare_group $group $x $band_y $clocks]
+}
+set syncs [str_spare_syncs [dict create $core_root core $ctl_root ctl]]
+str_spare_hold
+utl::info FLW 962 "Spares: $cells cells in [expr { [llength $places] / 2 }] groups, $syncs reset synchronizer spares."
+
 # chain i already runs through the partitions in lane order, so it continues
 # from the last lane's scan_out pin through the top's own flops to the
 # scan_out port in the middle of the south edge.
