@@ -59,6 +59,7 @@ foreach lane [str_lanes] {
 # above them is taken away after it.
 set centres [lmap lane [str_lanes] { expr { ([[$lane getBBox] xMin] + [[$lane getBBox] xMax]) / 2 } }]
 set groups [dict create]
+set spares {}
 foreach iterm [$::str_trunk_root getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
@@ -67,16 +68,34 @@ foreach iterm [$::str_trunk_root getITerms] {
   if { ![$master isSequential] && ![string match ICG* [$master getName]] } {
     utl::error FLW 951 "[[$iterm getInst] getName] ([$master getName]) is on the core clock root."
   }
+  if { [string match spare_* [[$iterm getInst] getName]] } {
+    lappend spares $iterm
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
   set distances [lmap centre $centres { expr { abs($x - $centre) } }]
   set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
   dict lappend groups $nearest $iterm
 }
+
+# spare flops join the nearest group of real registers. Under lane 7, which
+# has none, a group of two spares of its own put a buffer on the root's
+# wire 115 um beyond the last one and made every trunk pin 28 ps later.
+set occupied [lsort -integer [dict keys $groups]]
+set extents [dict create]
+foreach index $occupied {
+  dict set extents $index [dict get $groups $index]
+}
+foreach iterm $spares {
+  lassign [[$iterm getInst] getLocation] x y
+  set distances [lmap index $occupied { expr { abs($x - [lindex $centres $index]) } }]
+  dict lappend groups [lindex $occupied [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]] $iterm
+}
 set ::str_band_groups {}
 foreach index [lsort -integer [dict keys $groups]] {
   set iterms [dict get $groups $index]
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set xs [lmap iterm [dict get $extents $index] { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm [dict get $extents $index] { lindex [[$iterm getInst] getLocation] 1 }]
   set name clkbuf_band_$index
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
   set net [odb::dbNet_create [ord::get_db_block] clknet_band_$index]
