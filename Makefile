@@ -237,10 +237,12 @@ signoff:
 	$(MAKE) --no-print-directory diopside_str-eco || status=2; \
 	wait $$lane; $(call signoff_end,str_lane); \
 	[ $$status != 2 ] || exit 1; \
-	echo "signoff: diopside_str sign-off beside the scan and reset simulations and the targets"; \
+	echo "signoff: diopside_str sign-off beside the scan and reset simulations, the targets and the spare reports"; \
 	$(call signoff_bg,diopside_str,$(TOP_SIGNOFF_JOBS),$(TOP_SIGNOFF_FLAGS)) top=$$!; \
 	$(MAKE) --no-print-directory -k check-scan check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-targets LEVEL=both || status=1; \
+	$(MAKE) --no-print-directory spare-report LEVEL=str_lane SPARE_RUN="make signoff of commit $$(git rev-parse --short HEAD)" || status=1; \
+	$(MAKE) --no-print-directory spare-report LEVEL=diopside_str SPARE_RUN="make signoff of commit $$(git rev-parse --short HEAD)" || status=1; \
 	wait $$top; $(call signoff_end,diopside_str); \
 	echo "signoff: flat timing and clock report on the top's sign-off extraction and the hand-off views"; \
 	$(MAKE) --no-print-directory -k flat-timing clock-report FLAT_JOBS=4 || status=1; \

@@ -6,7 +6,6 @@ HANDOFF_LOGS ?= $(BUILD)/handoff_logs
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 LANE_FINAL = $(call SIGNED,str_lane)
 TOP_FINAL = $(call SIGNED,diopside_str)
-TOP_LOGS = $(BUILD)/diopside_str/logs/asap7/diopside_str/$(SIGNED_VARIANT_diopside_str)
 LANE_VIEWS_DIR = $(BUILD)/str_lane/abstract
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _SS.spef _FF.spef _func.sdc _shift.sdc \
@@ -49,15 +48,22 @@ $(HANDOFF)/str_lane/str_lane_%.lib: $(LANE_FINAL)/6_final.odb
 # the top's own views, one corner at a time. write_abstract_lef ends the
 # obstructions at the last shape inside the 2.16 um die margin, so they are
 # widened to the outline to keep the chip's wires out of the margin.
+# The abstract writes its constraints beside the database that it reads,
+# and among the threshold ECO's results that file, which the stage's stamp
+# does not hold, made the next make rerun the ECO. It reads links to the
+# signed database in a folder of the hand-off instead.
+HANDOFF_ABSTRACT = $(HANDOFF_LOGS)/diopside_str_abstract
 $(HANDOFF)/diopside_str/diopside_str.lef: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc \
 		$(TOP_FINAL)/6_final.spef $(addprefix $(HANDOFF)/str_lane/str_lane_,slow.lib fast.lib typical.lib) \
 		flow/common/abstract.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(HANDOFF_ABSTRACT)
+	ln -sf $(addprefix $(TOP_FINAL)/6_final.,odb sdc spef) $(HANDOFF_ABSTRACT)
 	for corner in slow fast typical; do \
 		$(call run,diopside_str,flow/common/abstract.tcl,handoff_abstract_$$corner) \
-			FLOW_VARIANT=$(SIGNED_VARIANT_diopside_str) STAGE=6_final CORNERS=$$corner ABSTRACT_DIR=$(@D); \
+			FLOW_VARIANT=$(SIGNED_VARIANT_diopside_str) RESULTS_DIR=$(HANDOFF_ABSTRACT) LOG_DIR=$(HANDOFF_LOGS) \
+			STAGE=6_final CORNERS=$$corner ABSTRACT_DIR=$(@D); \
 		grep -q "^\[INFO FLW-0906\] Abstract of 6_final at $$corner" \
-			$(TOP_LOGS)/handoff_abstract_$$corner.log || { rm -f $@; exit 1; }; \
+			$(HANDOFF_LOGS)/handoff_abstract_$$corner.log || { rm -f $@; exit 1; }; \
 	done
 	awk '/^  SIZE / { outline = "RECT  0 0 " $$2 " " $$4 " ;" } /^  OBS/ { obs = 1 } \
 		obs && /RECT/ { sub(/RECT.*/, outline) } { print }' $@ > $@.wide

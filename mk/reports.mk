@@ -148,7 +148,51 @@ check-targets:
 # their points, on the top's database after the tree, to judge the trunk
 # before routing
 TRUNK_DB ?= 4_cts.odb
+# parasitics to read instead of the estimate, for a routed database
+TRUNK_SPEF ?=
 trunk-report:
-	$(call run,diopside_str,scripts/trunk_report.tcl,4_trunk_report) TRUNK_DB=$(TRUNK_DB)
+	$(call run,diopside_str,scripts/trunk_report.tcl,4_trunk_report) TRUNK_DB=$(TRUNK_DB) \
+		TRUNK_SPEF=$(if $(TRUNK_SPEF),$(abspath $(TRUNK_SPEF)))
 	grep '^trunk ' $(call LOGS,diopside_str)/4_trunk_report.log
 .PHONY: trunk-report
+
+# spare cells of a level by group: places, kinds, clocks and scan chains of
+# the flops, ties, padding and outputs, with a picture of the groups.
+# SPARE_USED_OK=1 lists spares in use, as after a metal-only change,
+# instead of failing on them, and SPARE_RUN names the build in the report.
+SPARE_DB ?= 6_final.odb
+SPARE_RUN ?=
+SPARE_USED_OK ?= 0
+SPARE_DIR ?= $(FLATCHECK)/spares
+SPARE_REPORT ?= doc/reports/$(LEVEL)_spares.rst
+SPARE_PICTURE ?= doc/images/$(LEVEL)_spares.png
+SPARE_PICTURE_WIDTH ?= $(if $(filter diopside_str,$(LEVEL)),1600,800)
+spare_db = $(if $(findstring /,$(SPARE_DB)),$(abspath $(SPARE_DB)),$(call SIGNED,$(LEVEL))/$(SPARE_DB))
+spare_report = rm -f $(2).marks; DB=$(1) REPORT=$(3) MARKS=$(2).marks USED_OK=$(4) RUN="$(SPARE_RUN)" \
+	openroad -exit -no_init -threads 1 scripts/spare_report.tcl > $(2).log 2>&1; \
+	grep -v '^OpenROAD \|^Features \|^This program \|^Components \|ORD-0030' $(2).log
+
+spare-report:
+	@mkdir -p $(SPARE_DIR) $(dir $(SPARE_REPORT)) $(dir $(SPARE_PICTURE))
+	@$(call spare_report,$(spare_db),$(SPARE_DIR)/$(LEVEL),$(SPARE_REPORT),$(SPARE_USED_OK))
+	@grep -q '^spare_report: passed' $(SPARE_DIR)/$(LEVEL).log
+	@$(PICTURE_PYTHON) scripts/spare_picture.py $(SPARE_DIR)/$(LEVEL).marks $(SPARE_PICTURE) $(SPARE_PICTURE_WIDTH)
+
+# the report seen to fail on copies of the database with one spare input
+# open, one spare in use, one spare flop out of its chain and one kind
+# missing, the spare in use passing with SPARE_USED_OK=1
+SPARE_FAULTS = $(SPARE_DIR)/faults/$(LEVEL)
+spare_fault = echo "spare-report on $(1) with SPARE_USED_OK=$(2):"; \
+	$(call spare_report,$(SPARE_FAULTS)/$(1).odb,$(SPARE_FAULTS)/$(1)_$(2),$(SPARE_FAULTS)/$(1)_$(2).rst,$(2)) | sed 's/^/  /'; \
+	grep -q '$(if $(filter passed,$(3)),^spare_report: passed,^FAIL .*$(3))' $(SPARE_FAULTS)/$(1)_$(2).log || \
+	{ echo "spare-report-fault: $(1) with SPARE_USED_OK=$(2) should have $(if $(filter passed,$(3)),passed,failed with '$(3)')"; failed=1; };
+
+spare-report-fault:
+	@mkdir -p $(SPARE_FAULTS)
+	@DB=$(spare_db) FAULT_DIR=$(SPARE_FAULTS) openroad -exit -no_init -threads 1 \
+		tests/spare_report_fault.tcl > $(SPARE_FAULTS)/faults.log 2>&1 || { tail -n 5 $(SPARE_FAULTS)/faults.log; exit 1; }
+	@failed=0; $(call spare_fault,open_input,0,floats) $(call spare_fault,used_spare,0,is in use) \
+		$(call spare_fault,used_spare,1,passed) $(call spare_fault,off_chain,0,is in no scan chain) \
+		$(call spare_fault,missing_kind,0,lacks xor0) \
+	[ $$failed = 0 ] && echo "spare-report-fault: passed" || { echo "spare-report-fault: failed"; exit 1; }
+.PHONY: spare-report spare-report-fault
