@@ -1,33 +1,33 @@
 name,figure,value
 diopside_str,bench_carrier_msps,250
 diopside_str,bench_cycles,1416
-diopside_str,cell_area_um2,1069.05
+diopside_str,cell_area_um2,1102.2
 diopside_str,core_area_um2,164192
 diopside_str,die_area_um2,168941
 diopside_str,die_aspect,5.01176
 diopside_str,excepted_endpoints,28
 diopside_str,exceptions,13
-diopside_str,hold_slack_ns,0.008055
+diopside_str,hold_slack_ns,0.007424
 diopside_str,max_delays_ns,2.5
 diopside_str,period_ns,1
 diopside_str,power_mw,345.603
-diopside_str,setup_slack_ns,0.082597
+diopside_str,setup_slack_ns,0.037202
 diopside_str,synth_cells,2368
 diopside_str,timed_endpoints,12254
 diopside_str,wire_length_um,354930
 str_lane,bench_carrier_msps,250
 str_lane,bench_cycles,1416
-str_lane,cell_area_um2,6401.96
+str_lane,cell_area_um2,6468.34
 str_lane,core_area_um2,10749.5
 str_lane,die_area_um2,11202.1
 str_lane,die_aspect,1
 str_lane,excepted_endpoints,148
 str_lane,exceptions,18
-str_lane,hold_slack_ns,0.001751
+str_lane,hold_slack_ns,0.000725
 str_lane,max_delays_ns,3.1
 str_lane,period_ns,1
-str_lane,power_mw,15.0312
-str_lane,setup_slack_ns,0.042988
+str_lane,power_mw,15.1252
+str_lane,setup_slack_ns,0.040159
 str_lane,synth_cells,42074
-str_lane,timed_endpoints,29210
-str_lane,wire_length_um,183139
+str_lane,timed_endpoints,29326
+str_lane,wire_length_um,184409
