@@ -530,6 +530,96 @@ file for sourced files, paths of the build machine and Tcl left to
 evaluate, and it fails on the project's own mode files, which source the
 shared pieces and the clock-arrival procedures of the sign-off command.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after release can be
+made in metal alone. They are instances ``spare_<group>_<cell>`` at the
+level's top, added after global placement and legalized with a site of
+padding on each side. The combinational spares and the ties are
+``dont_touch`` and have open outputs. Every spare input is held by its
+group's tie-high or tie-low cell (NAND and OAI inputs high, all others
+low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cell
+     - Kind
+     - Note
+   * - ``inv0``, ``inv1``
+     - INVx1, INVx2 (LVT)
+     -
+   * - ``buf0``, ``buf1``
+     - BUFx2, BUFx4f (LVT)
+     -
+   * - ``dly0``, ``dly1``
+     - HB1xp67, HB3xp67 (RVT)
+     - hold delay cells for a short path that a change makes
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - NAND2x1, NOR2x1 (LVT)
+     -
+   * - ``aoi0``, ``oai0``
+     - AOI21x1, OAI21x1 (LVT)
+     -
+   * - ``xor0``, ``xnor0``
+     - XOR2x1, XNOR2x1 (LVT)
+     -
+   * - ``mux0``, ``mux1``
+     - AO22x1 (LVT)
+     - the kit has no two-input multiplexer, so one is made from an
+       AO22 and a group inverter on the select
+   * - ``core0``, ``core1``
+     - SDFHx1 (LVT), on the core_clk tree
+     - D tied low, SE on ``scan_en``, a link of the region's chain
+   * - ``rx0``, ``rx1`` or ``ctl0``, ``ctl1``
+     - SDFHx1 (LVT), on the rx_clk or ctl_clk tree
+     - where that clock's registers are, as above
+   * - ``tieone``, ``tiezero``
+     - TIEHIx1, TIELOx1
+     - hold every spare input of the group
+   * - ``reset0``
+     - DFFASRHQNx1, the reset synchronizers' kind
+     - in a group ``sync<clock>`` beside each domain's synchronizers,
+       with its own ties, outside the chains as the synchronizers are
+
+The partition holds 25 groups on a five by five grid of 20.7 um over its
+core (``g00`` at the south-west corner to ``g44``), 514 cells with the
+two synchronizer spares. The four groups among the receiver's registers
+in the south-west corner (``g00``, ``g01``, ``g10``, ``g11``) carry rx_clk
+flip-flops besides the core_clk ones. The top holds one group in the band
+under each partition (``band0`` to ``band7``, 19.4 um above the south
+edge) and three at its central logic (``centre0`` to ``centre2``, 20 um
+apart), 232 cells. The central groups carry ctl_clk flip-flops besides
+the core_clk ones, and no group stands in the channel rows under the
+partitions, where the core_clk trunk nodes are. ``make spare-report``
+lists every group with its place, kinds and clocks
+(``doc/reports/str_lane_spares.rst``, ``doc/reports/diopside_str_spares.rst``,
+and the pictures ``doc/images/*_spares.png``), and fails when a group lacks
+a kind, a spare input floats or a spare flip-flop is outside its chain.
+
+The spares are part of release 1.2, rebuilt from placement at both levels
+and signed off in full. Every later metal-only change starts from that
+release. A change is a patch in ``eco/LEVEL/`` that names the spare pins
+to connect and the nets to cut and join. ``make metal`` applies it to the
+level's released database, destroys and reroutes the wires of the changed
+nets, and writes a flow variant of its own with GDS, netlist, parasitics
+and, for the partition, its LEF and Liberty views, adding, removing and
+moving no cell. A short path that the change makes is repaired with the
+group's buffers and delay cells. Its sign-off configuration
+(``signoff/LEVEL-metal.toml``) includes the locked limits and a
+``[frozen]`` table whose start is the released database and which keeps
+the base layers, ports, pins, pin order and outline, and the logic where
+the patch changes no function. A partition change is one change to all
+eight copies, so it is paired with a top configuration on the same
+changed views and GDS (``signoff/diopside_str-lane_metal.toml``), frozen
+against the released top on its netlist, clock tree and base layers.
+The flat timing, clock report, scan shift and reset checks of ``make
+signoff`` read the released databases and have no target for a changed
+pair yet, so a change to be released runs them by hand on its variants.
+``doc/flow.rst`` gives the patch format and the stages.
+
 Known limits
 ------------
 

@@ -46,3 +46,8 @@ The records:
 - ``top_third_signoff.rst``: the corrected ECO's result signed off (SIGNOFF PASS at both levels), the power figures, the own checks on it and the trunk share's cause
 - ``clean_build_signoff.rst``: both levels built from an empty build folder on a new machine, signed off, and the top's power recorded again, then the release make signoff from empty
 - ``top_ram_row_trunk.rst``: the top rebuilt with every RAM under one top line, the trunk nodes at their points and lane 4's share met, the ECO's setup margin on the top, and the release make signoff that passes every check
+- ``trunk_report_offset.rst``: what the trunk report's arrivals count against the clock report's trunk shares, and the share it now prints
+- ``handoff_own_folder.rst``: the top's abstract in the hand-off moved out of the threshold ECO's results
+- ``spare_report_check.rst``: the spare report on the partition with spares and on bad inputs
+- ``metal_change_trial.rst``: the scripted metal-only change, its patch reader on bad patches, and the trial pair of spare inverters on the partition of release 1.2 with its sign-off
+- ``spare_release.rst``: the release 1.2 candidate with spares built from a clean checkout and signed off, the clock report's trunk miss, and the figures against release 1.1

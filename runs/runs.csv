@@ -57,3 +57,4 @@ release_top,diopside_str,ac8e4f3,eco_vt,50.3,,4.2,,0,9364,1069,60.8,290,clean_bu
 ramrow_first_top,diopside_str,88222cc,eco_vt,5.7,,8.1,0,0,9289,1059,60.8,131,top_ram_row_trunk.rst
 ramrow_release_lane,str_lane,f686f4c,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,103,top_ram_row_trunk.rst
 ramrow_release_top,diopside_str,f686f4c,eco_vt,82.6,,8.1,0,0,9289,1059,60.8,103,top_ram_row_trunk.rst
+metal_trial_lane,str_lane,5c27a3d,metal_trial,40.2,,0.7,,0,,,,33.4,metal_change_trial.rst

@@ -60,6 +60,27 @@ group by mode and level, the flat timing report and the clock report.
 
 ## Status
 
+Release 1.2 (spare cells at both levels and a scripted metal-only
+change) is built but not declared. One `make signoff` with release runs
+from a clean checkout of commit 5c27a3d gave SIGNOFF PASS at both levels
+(28 and 30 checks, records 18 of 18), and the scan shift, reset
+simulation, targets, spare reports, flat timing and hand-off passed, but
+`make clock-report` failed the core_clk trunk share of lanes 2 to 5
+(300.8 to 303.7 ps against 300 ps, `runs/spare_release.rst`, listed in
+`signoff/pending`). Each level carries spare groups (`spare_<group>_<cell>`,
+514 cells in the partition, 232 in the top, `doc/reports/*_spares.rst`).
+`make metal` applies a patch from `eco/LEVEL/` to a level's released
+database in metal alone; on the partition's trial patch (a pair of spare
+inverters) sign-off's frozen, routing, DRC, LVS, equivalence and slack
+checks passed with no cell added, moved or resized and 4 nets rerouted
+(`runs/metal_change_trial.rst`). The top's trial was not run. LVS on
+this kit traces the GDS's metal and vias to cell pins and ports and
+extracts no device; DRC runs the flow's KLayout deck on sign-off's
+sampled windows; the partition's netlist is proved equal to the RTL
+except 17 CRC register bits (`u_rx.crc_running`, `u_rx.crc_previous`)
+that rest on 64 random runs of 20,000 cycles with 0 differences. The
+figures below are release 1.1's.
+
 Release 1.1 is the design of commit f686f4c, and it is signed off
 against every target of its specification: one `make signoff` from a
 clean checkout of that commit, with release runs at both levels,
