@@ -30,7 +30,7 @@ eco_passed = grep -q '^\[INFO FLW-0940\] ECO at $(1):' $(ECO_LOGS)/eco_$(1).log
 eco: $(LEVEL)-final
 	@+$(call stage,$(LEVEL),eco,--after finish --setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		--setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		--reads flow/common/eco.tcl $(ECO_PARASITICS) $(ECO_SDC) \
+		--reads flow/common/eco.tcl flow/common/keep_wires.tcl $(ECO_PARASITICS) $(ECO_SDC) \
 		--makes 'results/asap7/$(LEVEL)/$(ECO_VARIANT)/*') $(MAKE) --no-print-directory eco-sessions
 
 eco-sessions:

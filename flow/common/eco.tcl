@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] keep_wires.tcl]
 
 # the written SDC of a routed database holds input delays with reference
 # pins, and OpenSTA crashes once such a delay is replaced. The database is
@@ -146,6 +147,11 @@ if { !$::env(ECO_ROUTE) } {
   exit
 }
 
+# nets that keep their wires keep them through the route, the clock trunk
+# among them (keep_wires.tcl)
+set lifted [str_lift_rules $block {}]
+utl::info FLW 1015 "Non-default rule lifted from [llength $lifted] routed nets for the ECO route."
+
 # an ECO route on a routed block can stop with DRT-1231 on a pin of a net
 # that was not touched. Those nets lose their wires too and the route runs
 # again.
@@ -182,6 +188,8 @@ for { set attempt 1 } { $unrouted > 0 } { incr attempt } {
 if { $unrouted > 0 && [repair_antennas] } {
   detailed_route {*}$route_args
 }
+lassign [str_restore_rules $lifted] kept moved
+utl::info FLW 1016 "Non-default rule put back: $kept nets keep their wires, [llength $moved] were routed again[expr { [llength $moved] ? " ([join $moved {, }])" : "" }]."
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${corner}_antennas.log
 set violations [expr { $unrouted > 0 ? [drt::detailed_route_num_drvs] : 0 }]
 if { $violations > 0 || ![design_is_routed] } {

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] keep_wires.tcl]
 
 # the patch changes connections only, so no timing is loaded here; the
 # changed paths are timed on the variant afterwards (metal_timing.tcl)
@@ -281,62 +282,8 @@ foreach net [dict values $::metal_touched] {
 utl::info FLW 988 "$changes connections changed on [llength $nets] nets, $destroyed wires destroyed."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/metal_congestion.rpt
 
-# The clock nets carry the tree's non-default rule (double spacing). Read
-# back from the released database, their pin-access vias stand nearer the
-# rails than that rule allows, and the router rerouted them: on the
-# partition's release its first pass found 47 spacing markers, every one
-# between a clock net and VDD, VSS or a signal, and 27 nets were rerouted
-# for the 4 that the trial patch changed, the roots of both clock trees
-# among them. The rule is lifted from every net that the patch did not
-# touch for the route and put back after it, so that the router keeps
-# their released wires; sign-off's routing check holds every net to the
-# LEF's spacing. The router then writes those wires back in the same
-# shapes but without the rule's mark on each path, so a copy of each
-# released wire, attached to no net and so unseen by the router, is put
-# back where the routed wire has the same shapes and vias.
-proc metal_wire_shapes { wire } {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  while { 1 } {
-    set op [$decoder next]
-    if { $op == $odb::dbWireDecoder_END_DECODE } {
-      break
-    }
-    if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                   $odb::dbWireDecoder_VWIRE] } {
-      lappend shapes [list path [[$decoder getLayer] getName]]
-    } elseif { $op == $odb::dbWireDecoder_POINT } {
-      lappend shapes [list point [$decoder getPoint]]
-    } elseif { $op == $odb::dbWireDecoder_POINT_EXT } {
-      lappend shapes [list point_ext [$decoder getPoint_ext]]
-    } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
-      lappend shapes [list via [[$decoder getTechVia] getName]]
-    } elseif { $op == $odb::dbWireDecoder_VIA } {
-      lappend shapes [list via [[$decoder getVia] getName]]
-    } elseif { $op == $odb::dbWireDecoder_RECT } {
-      # the decoder gives a rectangle's corners only by reference
-      lappend shapes rect
-    }
-  }
-  return $shapes
-}
-set lifted {}
-foreach net [$block getNets] {
-  if { [dict exists $::metal_touched [$net getName]] } {
-    continue
-  }
-  set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" } {
-    set copy NULL
-    if { [$net getWire] ne "NULL" } {
-      set copy [odb::dbWire_create $block]
-      $copy append [$net getWire]
-    }
-    lappend lifted [list $net $rule $copy]
-    $net setNonDefaultRule NULL
-  }
-}
+# the clock nets' released wires are kept through the route (keep_wires.tcl)
+set lifted [str_lift_rules $block $::metal_touched]
 utl::info FLW 1013 "Non-default rule lifted from [llength $lifted] untouched nets for the route."
 
 # the router can stop with DRT-1231 on a pin of a net that the patch did
@@ -370,23 +317,7 @@ for { set attempt 1 } { $unrouted > 0 } { incr attempt } {
   }
 }
 
-set kept 0
-set moved {}
-foreach item $lifted {
-  lassign $item net rule copy
-  $net setNonDefaultRule $rule
-  if { $copy eq "NULL" } {
-    continue
-  }
-  if { [$net getWire] ne "NULL" && [metal_wire_shapes [$net getWire]] eq [metal_wire_shapes $copy] } {
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-    incr kept
-  } else {
-    odb::dbWire_destroy $copy
-    lappend moved [$net getName]
-  }
-}
+lassign [str_restore_rules $lifted] kept moved
 utl::info FLW 1014 "Non-default rule put back: $kept nets keep their released wires, [llength $moved] were rerouted[expr { [llength $moved] ? " ([join $moved {, }])" : "" }]."
 
 # no diodes are inserted, since they would be new cells; the kit has no
