@@ -41,9 +41,12 @@ proc trial_is_register { inst } {
   return [expr { [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]] }]
 }
 
+# paths to the register's data input: -through that pin gives the same
+# paths, but at the top a search with -through a data input did not end
+# in 40 minutes (u_align.release_pulse[1]), where -to takes a second
 proc trial_worst { pin delay } {
   set worst ""
-  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if { $worst eq "" || $slack < [lindex $worst 0] } {
       set worst [list $slack [get_full_name [get_property $path startpoint]]]

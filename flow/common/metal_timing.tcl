@@ -11,9 +11,20 @@ set_propagated_clock [all_clocks]
 set corner $::env(CORNERS)
 set tag $::env(TIMING_TAG)
 
+# a register's input is searched with -to: -through gives the same paths,
+# but at the top a search with -through a register's data input did not
+# end in 40 minutes, where -to takes a second
+proc metal_through { pin } {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if { $iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+    return -to
+  }
+  return -through
+}
+
 proc metal_worst { pin delay } {
   set worst ""
-  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths [metal_through $pin] $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if { $worst eq "" || $slack < [lindex $worst 0] } {
       set worst [list $slack [get_full_name [get_property $path endpoint]]]
@@ -84,7 +95,8 @@ if { [info exists ::env(TIMING_BEFORE)] } {
 # the worst paths in full
 foreach {kind delay} {worst_setup max worst_hold min} {
   if { [set $kind] ne "" } {
-    report_checks -through [sta::find_pin [lindex [set $kind] 1]] -path_delay $delay -format full_clock_expanded \
+    set pin [sta::find_pin [lindex [set $kind] 1]]
+    report_checks [metal_through $pin] $pin -path_delay $delay -format full_clock_expanded \
       -fields {slew cap input_pins} -digits 1
   }
 }
