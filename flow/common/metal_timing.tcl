@@ -11,26 +11,23 @@ set_propagated_clock [all_clocks]
 set corner $::env(CORNERS)
 set tag $::env(TIMING_TAG)
 
-# a register's input is searched with -to: -through gives the same paths,
-# but at the top a search with -through a register's data input did not
-# end in 40 minutes, where -to takes a second
-proc metal_through { pin } {
+# each pin's worst slack is the pin's own slack property, which is the
+# worst of the paths through it and needs no path search. At the top a
+# find_timing_paths -through a register's data input or a gate's pin
+# did not end in 30 to 40 minutes, where the property takes no time.
+proc metal_is_register_input { pin } {
   set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-  if { $iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-    return -to
-  }
-  return -through
+  return [expr { $iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal]
+                 && [[[$iterm getInst] getMaster] isSequential] }]
 }
 
 proc metal_worst { pin delay } {
-  set worst ""
-  foreach path [find_timing_paths [metal_through $pin] $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if { $worst eq "" || $slack < [lindex $worst 0] } {
-      set worst [list $slack [get_full_name [get_property $path endpoint]]]
-    }
+  set slack [get_property $pin [expr { $delay eq "max" ? "slack_max" : "slack_min" }]]
+  if { $slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20 } {
+    return ""
   }
-  return $worst
+  set endpoint [expr { [metal_is_register_input $pin] ? [get_full_name $pin] : "a path through it" }]
+  return [list $slack $endpoint]
 }
 
 set channel [open $::env(TIMING_PINS)]
@@ -92,12 +89,14 @@ if { [info exists ::env(TIMING_BEFORE)] } {
   }
 }
 
-# the worst paths in full
-foreach {kind delay} {worst_setup max worst_hold min} {
-  if { [set $kind] ne "" } {
-    set pin [sta::find_pin [lindex [set $kind] 1]]
-    report_checks [metal_through $pin] $pin -path_delay $delay -format full_clock_expanded \
-      -fields {slew cap input_pins} -digits 1
+# the changed paths in full, to each register input on the changed nets
+foreach name $names {
+  set pin [sta::find_pin $name]
+  if { [metal_is_register_input $pin] && [llength [metal_worst $pin max]] } {
+    foreach delay {max min} {
+      report_checks -to $pin -path_delay $delay -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1
+    }
   }
 }
 
