@@ -326,8 +326,9 @@ reviewed in the same way. E1 to E5 are its findings.
      - Serious
      - Each partition change is paired with a top configuration on the
        same changed sources, frozen against the released top (netlist,
-       clock tree, base layers), and ``make signoff`` runs the flat
-       scripts on the pair.
+       clock tree, base layers). The flat scripts take the pair's
+       netlists and extraction through their make variables; ``make
+       signoff`` has no target for a changed pair yet.
      - the paired top configuration of a metal-only change, read by
        ``signoff validate``, and the first metal-only change to the
        partition
@@ -353,3 +354,6 @@ reviewed in the same way. E1 to E5 are its findings.
        change's own sign-off judges hold and the group's buffers and
        delay cells repair it.
      - the trial metal-only change at each level and its sign-off
+       (``runs/metal_change_trial.rst``): the changed paths' hold at FF
+       and the sign-off hold of both levels. Neither trial made a short
+       path, so no repair by a delay cell has been run yet

@@ -406,6 +406,24 @@ differs. No antenna diodes are inserted, because they would be new cells.
 A pin without an access point (DRT-1231) takes its net's wires too, and
 the route runs again, at most three times.
 
+Both this stage and the timing ECO keep the wires of the nets that they
+do not change through the route (``flow/common/keep_wires.tcl``). The
+clock nets carry the tree's non-default rule (double spacing), and read
+back from a routed database their pin-access vias stand nearer the rails
+and each other than the rule allows, so the router ripped them up and
+routed them again. In release 1.2's first build the top's ECO so moved
+the core_clk trunk nets ``clknet_trunk_3``, ``_4`` and ``_12`` from M6
+onto 113 um of M2 and M4 (3,365 against 1,371 ohm on the branch to
+``clkbuf_trunk_8``), and the trunk shares of lanes 2 to 5 rose 13 ps
+over 300 ps. The rule is now lifted from every net that keeps its wire,
+a copy of each such wire is held unattached, and after the route the rule
+is put back and each copy re-attached where the routed wire has the same
+shapes and vias. The ECO's log counts them (FLW-1015, FLW-1016), the
+metal stage's too (FLW-1013, FLW-1014). In the rebuild the ECO's first
+router pass found 159 markers against 251, and all 61 clock nets kept
+their wires. Sign-off's routing check holds every net to the LEF's
+spacing, as it notes.
+
 The variant then gets the flow's final report and GDS (``do-6_report
 do-gds``), with the released SDC, so that it holds ``6_final.odb``,
 ``.gds``, ``.v``, ``.spef`` and ``.sdc``. For the partition the LEF and

@@ -12,16 +12,18 @@ supply pins are M7 straps over the whole block. The chip drives
 divided from core_clk inside the block.
 
 Both levels pass sign-off in release runs (``signoff run --release``,
-SIGNOFF PASS with 28 checks for the partition and 30 for the block, the
-block's record compared). Both runs come from one ``make signoff`` on a
-clean checkout of commit f686f4c, which is release 1.1
-(``runs/top_ram_row_trunk.rst``). That run kept the build folder in which
-the block had been rebuilt from its floorplan, and every stage was
-current. Flat timing, the clock report, scan shift, four-state reset,
-the targets and the hand-off checks passed in the same run, and the
-target exited 0, so no figure of either level is missed. The sign-off,
-flat timing and clock figures below come from that ``make signoff``, and
-the places of pins and macros are those of its routed database.
+SIGNOFF PASS with 28 checks for the partition and 30 for the block, both
+records compared). Both runs come from one ``make signoff`` on a clean
+checkout of commit 6b66d02, which is release 1.2
+(``runs/spare_release.rst``). That run kept the build folder of the
+first build of release 1.2, and every stage was current except the
+block's two ECOs, which ran again. Flat timing, the clock report, scan
+shift, four-state reset, the targets, the spare reports and the hand-off
+checks passed in the same run, and the target exited 0, so no figure of
+either level is missed. The sign-off, flat timing and clock figures
+below come from that ``make signoff``, and the places of pins and macros
+are those of its routed database. Release 1.2 is release 1.1 (commit
+f686f4c) with spare cells at both levels, rebuilt from placement.
 
 The partition's stage keys are those of release 1.0 (commit ac8e4f3,
 ``runs/clean_build_signoff.rst``), and the block's floorplan differs
@@ -42,14 +44,14 @@ Outline and layers
    * - Block outline
      - 920.16 x 183.60 um, 168,941 um2, aspect 5.01. The goals are at
        most 178,000 um2 and an aspect of 4.75 to 5.25
-     - block sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
+     - block sign-off of release 1.2, ``runs/spare_release.rst``
    * - Partition outline
      - 105.84 um square, 11,202 um2
-     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
+     - partition sign-off of release 1.2, ``runs/spare_release.rst``
    * - Partition places
      - lower left corner of ``u_laneN`` at x = 10.8 + 114.48 N um,
        y = 75.6 um, all in orientation R0
-     - routed database of release 1.1
+     - routed database of release 1.2, as of release 1.1
    * - SRAM row
      - four macros a lane, all in orientation R0. The 128x64 macros span
        y = 36.72 to 70.32 um and the 64x64 macros (``u_dlyN``) y = 41.04
@@ -59,7 +61,7 @@ Outline and layers
        leaves the channel rows under the partitions. The west edges of
        ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and ``u_outN`` lie 32.832,
        50.112, 67.392 and 84.672 um east of the west edge of ``u_laneN``
-     - routed database of release 1.1
+     - routed database of release 1.2, as of release 1.1
    * - Routing and obstruction
      - M1 to M7. The LEF obstructs M1 to M7 over the whole outline
      - hand-off LEF
@@ -74,8 +76,8 @@ Pins
 
 All 961 signal pins lie on the south edge on M5, each 0.024 um wide and
 0.192 um deep, on a pitch of 0.144 um or more. The places below are
-those of the routed database of release 1.1, from which ``make
-handoff`` writes ``diopside_str_pins.csv`` with every pin's exact place.
+those of the routed database of release 1.2 (as of release 1.1), from
+which ``make handoff`` writes ``diopside_str_pins.csv`` with every pin's exact place.
 From west to east the groups are as follows.
 
 .. list-table::
@@ -135,7 +137,7 @@ Supply and IR drop
 ``VDD`` and ``VSS`` are pins on M7, 170 straps each, 0.544 um wide on a
 5.4 um pitch and running the height of the core. The chip connects them
 from M8. The grid beneath them is as follows, as it stands in the routed
-database of release 1.1.
+database of release 1.2 (as of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -180,23 +182,23 @@ for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
      - Run
    * - ``str_lane``
      - 1.5%
-     - 0.285%, 0.264% (2.0 mV, 1.85 mV)
-     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
+     - 0.221%, 0.241% (1.55 mV, 1.69 mV)
+     - partition sign-off of release 1.2, ``runs/spare_release.rst``
    * - ``diopside_str``
      - 1.0%
-     - 0.717%, 0.785% (5.02 mV, 5.5 mV), at the supply point of
+     - 0.721%, 0.790% (5.05 mV, 5.53 mV), at the supply point of
        ``u_lane6``
-     - block sign-off, ``runs/top_ram_row_trunk.rst``
+     - block sign-off of release 1.2, ``runs/spare_release.rst``
 
-Added together, the worst drops of the two levels come to 1.00% on VDD
-and 1.05% on VSS, against the block's 2.5%.
+Added together, the worst drops of the two levels come to 0.94% on VDD
+and 1.03% on VSS, against the block's 2.5%.
 
 .. figure:: images/diopside_str_ir.png
    :alt: static IR drop of the top, VDD above VSS
 
-   Static IR drop of the top in the release run of commit f686f4c
-   (``runs/top_ram_row_trunk.rst``), VDD above VSS, from no drop (blue)
-   to the worst 5.5 mV (red), each pin drawn over 5 x 5 pixels (``make
+   Static IR drop of the top in the release run of commit 6b66d02
+   (``runs/spare_release.rst``), VDD above VSS, from no drop (blue)
+   to the worst 5.53 mV (red), each pin drawn over 5 x 5 pixels (``make
    excerpts``, ``scripts/ir_map.py``). The red and orange points are the
    single pins that sign-off's drop analysis gives each partition and
    RAM, at the middle of its outline.
@@ -237,52 +239,53 @@ taken off, and skew is the spread of mean arrivals.
      - FF
      - Limit
    * - core_clk insertion, pin to the latest register
-     - 555.5 ps
-     - 358.4 ps
+     - 553.3 ps
+     - 356.1 ps
      - 595 ps
    * - core_clk skew over all registers and SRAM clock pins
-     - 63.1 ps
-     - 44.1 ps
+     - 75.3 ps
+     - 42.9 ps
      - 100 ps
    * - core_clk to the partition pins (trunk)
-     - 287.3 to 292.9 ps
-     - 191.2 to 196.4 ps
+     - 287.3 to 291.5 ps
+     - 190.9 to 194.3 ps
      - 300 ps
    * - core_clk inside a partition
-     - 262.5 to 262.6 ps
-     - 162.0 ps
+     - 261.7 to 261.8 ps
+     - 161.7 to 161.8 ps
      - 265 ps
    * - core_clk to the top's registers
-     - 541.2 ps
-     - 336.4 ps
+     - 534.1 ps
+     - 333.6 ps
      -
    * - core_clk to the SRAM clock pins (estimate)
-     - 522.1 ps
-     - 349.7 ps
+     - 519.6 ps
+     - 347.5 ps
      -
    * - ctl_clk insertion
-     - 531.6 ps
-     - 306.4 ps
+     - 527.9 ps
+     - 304.2 ps
      - 714 ps
    * - rxN_clk insertion from the block pin
-     - 256.8 to 260.3 ps
-     - 151.4 to 152.7 ps
+     - 263.3 to 266.8 ps
+     - 155.1 to 156.4 ps
      -
    * - rxN_clk insertion inside the partition
-     - 243.2 to 244.2 ps
-     - 145.9 to 146.2 ps
+     - 249.7 to 250.7 ps
+     - 149.6 to 149.9 ps
      - 350 ps
    * - rxN_clk skew
-     - 13.9 ps
-     - 14.1 ps
+     - 22.1 ps
+     - 17.9 ps
      - 80 ps
 
 All rows come from ``make clock-report`` on both levels in the release
-run of commit f686f4c, on the extraction of their sign-off runs
-(``runs/top_ram_row_trunk.rst``), and ``doc/reports/clock_report.txt``
+run of commit 6b66d02, on the extraction of their sign-off runs
+(``runs/spare_release.rst``), and ``doc/reports/clock_report.txt``
 holds the report. Every node of the trunk stands at the point that the
 tree script asks for (``make trunk-report`` after the tree), and the
-partitions' clock pins spread 5.6 ps at SS. The block's Liberty views
+partitions' clock pins spread 4.3 ps at SS. The timing ECO keeps the
+trunk's wires as routed (``doc/flow.rst``, Metal-only changes). The block's Liberty views
 give core_clk's clock tree paths without the 5% derate that these
 figures carry, taken from the timer's clock latency with the partition's
 own tree included. The block's views have no clock tree path for
@@ -381,27 +384,34 @@ top's own flip-flops to ``scan_out[i]``.
      - In each partition
      - In the top
      - Total
-   * - 0
-     - 884
-     - 127
-     - 7,199
-   * - 1, 2, 4, 5, 6
-     - 884
-     - 128
-     - 7,200
-   * - 3, 7
-     - 885
-     - 128
-     - 7,208
+   * - 0, 4, 6
+     - 891
+     - 131
+     - 7,259
+   * - 2
+     - 891
+     - 132
+     - 7,260
+   * - 1, 3
+     - 892
+     - 131
+     - 7,267
+   * - 5, 7
+     - 892
+     - 132
+     - 7,268
 
-Partition chains 3 and 7 each hold one inverting step. A load of the
-longest chain takes 7,208 cycles, 36.0 us at 200 MHz. The partition's
-counts were confirmed by the scan shift simulation of its routed netlist
-in the release run of commit f686f4c (``make check-scan``, 7,074 flops,
-1,834 shift cycles). The top's counts are those that its placement step
-reported when it linked the chains. The shift simulation of the
-signed-off netlist passed through all eight chains in the same run
-(57,615 flops, 14,480 shift cycles, ``runs/top_ram_row_trunk.rst``).
+The counts include the spare flip-flops, which are links of their
+region's chains. The partition's chains 0, 2, 4 and 6 invert their data
+once end to end, as the shift simulation measures it, and the block's
+chains 0, 1, 3, 4 and 6. A load of the longest chain takes 7,268 cycles,
+36.3 us at 200 MHz. The partition's counts were confirmed by the scan
+shift simulation of its routed netlist in the release run of commit
+6b66d02 (``make check-scan``, 7,132 flops, 1,848 shift cycles). The
+top's counts are those that its placement step reported when it linked
+the chains (131 or 132). The shift simulation of the signed-off netlist
+passed through all eight chains in the same run (58,107 flops, 14,600
+shift cycles, ``runs/spare_release.rst``).
 The reset synchronizers are on no chain.
 
 SRAM views
@@ -451,30 +461,30 @@ run.
      - Power
      - Run
    * - one partition's logic
-     - 15.03 mW
-     - partition sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
+     - 15.13 mW
+     - partition sign-off of release 1.2, ``runs/spare_release.rst``
    * - eight partitions
-     - 120.2 mW
+     - 121.0 mW
      - eight times the above, as the block's sign-off counts them
    * - the top's own cells
-     - 4.9 mW
-     - block sign-off of release 1.1, ``runs/top_ram_row_trunk.rst``
+     - 5.0 mW
+     - block sign-off of release 1.2, ``runs/spare_release.rst``
    * - 32 SRAMs as their typical view gives them (estimate)
      - 176.4 mW
-     - block sign-off of release 1.1
+     - block sign-off of release 1.2
    * - 32 SRAMs at the requirements' 1.5 and 1.0 mW
      - 44.0 mW
-     - block sign-off of release 1.1
+     - block sign-off of release 1.2
    * - block figure of the sign-off (estimate)
-     - 345.6 mW
-     - block sign-off, ``runs/top_ram_row_trunk.rst``, the same as in
-       release 1.0
+     - 346.4 mW
+     - block sign-off of release 1.2, ``runs/spare_release.rst``
+       (345.6 mW in release 1.1)
 
 The block's sign-off figure is the sum of the rows above it. It counts
 each partition with the power of the partition's own sign-off run, and
 it counts the SRAMs twice, once by their typical view and once more at
 the requirements' figures. Taking the SRAMs at the requirements' figures
-alone gives an estimate of about 169 mW for the block, and taking them
+alone gives an estimate of about 170 mW for the block, and taking them
 by their typical view alone about 302 mW.
 
 Hand-off views
@@ -618,7 +628,12 @@ against the released top on its netlist, clock tree and base layers.
 The flat timing, clock report, scan shift and reset checks of ``make
 signoff`` read the released databases and have no target for a changed
 pair yet, so a change to be released runs them by hand on its variants.
-``doc/flow.rst`` gives the patch format and the stages.
+``doc/flow.rst`` gives the patch format and the stages. A trial patch of
+two spare inverters in a non-critical register input ran at each level
+on release 1.2: no cell added, moved or resized, 4 nets rerouted, and
+sign-off's frozen, routing, LVS, equivalence and slack checks passed,
+and DRC at the partition (``runs/metal_change_trial.rst``; the top
+trial's DRC run is not yet recorded). The trials are not released.
 
 Known limits
 ------------
@@ -649,29 +664,33 @@ these.
      - Figure
      - Run
    * - bench time
-     - the ten runs take 37.4 to 42.4 s, against the 40 s that sign-off
-       advises. The bench is unchanged, and its time follows the load of
-       the machine
-     - both release runs and the block's first sign-off run of
-       ``runs/top_ram_row_trunk.rst``
+     - the ten runs took 50 s (partition) and 60 s (block) in release
+       1.2's runs, on a machine that also ran the block's ECO route and
+       scan simulation (37.4 and 38.2 s in release 1.1's), against the
+       40 s that sign-off advises. The bench is unchanged, and its time
+       follows the load of the machine
+     - both release runs of ``runs/spare_release.rst``
    * - surviving mutants
      - both levels meet their bars (block 29 of 30 and 19 of 20 control
        mutants caught, partition 28 of 30 and 20 of 20). Each survivor
        is named in ``signoff/pending``
-     - both release runs of ``runs/top_ram_row_trunk.rst``
+     - both release runs of ``runs/spare_release.rst``
    * - features no run reaches
      - ``CRC_ERRORS`` saturation, ``SLIP_COUNT`` wrap and a
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
+   * - CRC registers on random cycles
+     - 17 of the partition's 21,975 compare points rest on random cycles
+       in the equivalence to the RTL (What the sign-off checks judge)
+     - partition release run of ``runs/spare_release.rst``
+   * - short path repaired by a metal-only change
+     - no patch that makes a short path and lengthens it with a group's
+       buffer or delay cell has been run (design review, E5)
+     - ``runs/metal_change_trial.rst``
 
-The testbench's ten runs took 37.4 s in the partition's release run and
-38.2 s in the block's release run of commit f686f4c, and 42.4 s in the
-block's run of the first sign-off of the rebuilt block (commit 88222cc),
-on a machine that ran a second ``make signoff`` at the same time
-(``runs/top_ram_row_trunk.rst``). Sign-off advises 40 s for the ten runs
-together, because gate and mutant runs repeat them, so the margin
-depends on the load of the machine.
+Sign-off advises 40 s for the ten runs together, because gate and mutant
+runs repeat them, so the margin depends on the load of the machine.
 
 ``scan_out`` carries the last flip-flop of each chain and is defined in
 shift only. Chains 4 to 7 end on data registers of the top without a
@@ -687,13 +706,50 @@ lane memories and partition pins give ``ovl`` and ``spc`` in MY. The
 lane input groups, the partition's west edge with ``core_clk`` at its
 middle, and the AXI4-Lite group follow the specification.
 
+What the sign-off checks judge
+------------------------------
+
+Three of sign-off's checks judge less than their names say, and the
+figures are release 1.2's runs (``runs/spare_release.rst``).
+
+* Equivalence to the RTL (``rtl``) is not a full proof for the partition.
+  21,958 of its 21,975 compare points are proved. The other 17 are the
+  next states of CRC registers, ``u_rx.crc_running`` bits 0, 2, 3, 5 to
+  8 and 11 and ``u_rx.crc_previous`` bits 0 and 2 to 8 and 11, and they
+  rest on 64 random runs of 20,000 cycles with no difference. The
+  registers keep their names in the netlist, so the cause is not lost or
+  merged registers: each bit is an XOR of up to 76 inputs
+  (``str_crc12``, 12 CRC bits and 64 data bits), and synthesis builds
+  those XORs with a structure unlike the RTL's, so the miter's SAT calls
+  need more conflicts than the check gives them (3,000 each). The same
+  calls on the check's remaining miter, run by hand with a limit of
+  2,000,000, ended unsatisfiable after 14,700 conflicts each on average;
+  that run is not part of sign-off, and the points stay on random cycles
+  in sign-off's record. The comparison holds ``scan_en`` at 0, and
+  ``scan_out`` is not compared; the scan shift simulation covers shift.
+  The partition's comparison with its synthesis netlist (``equiv``), the
+  block's two comparisons, which take each partition as a block proved at
+  its own level, and the metal-only trial's are full proofs.
+* LVS on this kit has no device deck: it traces the GDS's metal and vias
+  to the cells' pins and the ports and compares the connections with the
+  netlist, and extracts no transistor. The SRAM cells are empty views, so
+  nothing inside them is checked, and the block's LVS traces each
+  partition to its pins, whose inside the partition's own LVS checks.
+* DRC runs the flow's KLayout deck on windows that sign-off samples, 36 of
+  the partition's 121 and 354 of the block's 1,767, and does not judge
+  the rules that the kit's stock blocks also break: in release 1.2's runs
+  13,811 markers lay in 12 such rules on the partition's windows and
+  121,047 in 16 on the block's. Every other rule found no marker in the
+  windows sampled; the windows not sampled were not checked, and the SRAM
+  cells, empty here, were not checked at all.
+
 What was run
 ------------
 
 Every row comes from one ``make signoff LANE_SIGNOFF_FLAGS=--release
-TOP_SIGNOFF_FLAGS=--release`` on a clean checkout of commit f686f4c with
-the build folder of the block's rebuild kept, every stage current
-(``runs/top_ram_row_trunk.rst``).
+TOP_SIGNOFF_FLAGS=--release`` on a clean checkout of commit 6b66d02 with
+the build folder of release 1.2's first build kept, every stage current
+but the block's two ECOs (``runs/spare_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -702,8 +758,8 @@ the build folder of the block's rebuild kept, every stage current
      - Partition
      - Block
    * - complete ``signoff run``
-     - release run in ``make signoff`` of commit f686f4c, SIGNOFF PASS
-       (28 checks)
+     - release run in ``make signoff`` of commit 6b66d02, SIGNOFF PASS
+       (28 checks, record compared)
      - release run in the same ``make signoff``, SIGNOFF PASS (30
        checks, record compared)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
@@ -718,15 +774,18 @@ the build folder of the block's rebuild kept, every stage current
        and the clock report passes
    * - scan shift through every chain
      - run in the same ``make signoff`` on the routed netlist, passes
-       (7,074 flops, 1,834 shift cycles)
+       (7,132 flops, 1,848 shift cycles)
      - run in the same ``make signoff`` on the signed-off netlist,
-       passes (57,615 flops, 14,480 shift cycles)
+       passes (58,107 flops, 14,600 shift cycles)
    * - four-state reset simulation
      - run in the same ``make signoff`` on RTL and the routed netlist,
        passes (12 control outputs known)
      - run in the same ``make signoff``, passes (15 control outputs
        known; ``scan_out`` watched as data)
    * - own targets (utilization, outline, SLVT share, layers)
+     - run in the same ``make signoff``, passes
+     - run in the same ``make signoff``, passes
+   * - spare report (groups, kinds, ties, chains)
      - run in the same ``make signoff``, passes
      - run in the same ``make signoff``, passes
    * - ECO for the top's timing misses
@@ -739,7 +798,7 @@ the build folder of the block's rebuild kept, every stage current
      - written by ``make handoff`` in the same ``make signoff``, SDC
        checks pass
    * - ``make signoff`` from a clean checkout
-     - run to its end on commit f686f4c with the kept build folder. Both
+     - run to its end on commit 6b66d02 with the kept build folder. Both
        sign-off runs and every own check pass, and the target exits 0
-       after 102 min 43 s
+       after 3 h 29 min
      - the same run

@@ -49,5 +49,5 @@ The records:
 - ``trunk_report_offset.rst``: what the trunk report's arrivals count against the clock report's trunk shares, and the share it now prints
 - ``handoff_own_folder.rst``: the top's abstract in the hand-off moved out of the threshold ECO's results
 - ``spare_report_check.rst``: the spare report on the partition with spares and on bad inputs
-- ``metal_change_trial.rst``: the scripted metal-only change, its patch reader on bad patches, and the trial pair of spare inverters on the partition of release 1.2 with its sign-off
-- ``spare_release.rst``: the release 1.2 candidate with spares built from a clean checkout and signed off, the clock report's trunk miss, and the figures against release 1.1
+- ``metal_change_trial.rst``: the scripted metal-only change, its patch reader on bad patches, and the trial pair of spare inverters at each level of release 1.2 with its sign-off
+- ``spare_release.rst``: release 1.2 with spares: the first build's trunk miss and its cause (the ECO rerouting the trunk), the declaring make signoff, and the figures against release 1.1

@@ -1,8 +1,67 @@
 Trial metal-only change on release 1.2
 ======================================
 
-Latest run: the stage with the clock rule kept
-----------------------------------------------
+Top: trial in the band on release 1.2
+-------------------------------------
+
+Run on release 1.2 as declared (``make signoff`` of commit 6b66d02,
+``runs/spare_release.rst``), its build folder copied to one of its own
+and a checkout of commit 22da5e6, 4 threads. ``make release-copy`` of
+both levels, then ``make metal-trial LEVEL=diopside_str`` (25 s) picked
+14 register inputs within 15 um of group ``band3`` (under lane 3) with
+at least 300 ps of setup slack on a path from a register, and wrote
+``eco/diopside_str/trial.patch``: spare inverters ``spare_band3_inv0``
+and ``inv1`` in series into ``cfg_wdata_q[8]`` ahead of
+``u_stage3.toward_lane_first[8]``, 11.0 um from the group. The first
+attempt, in the previous session, searched each candidate with
+``find_timing_paths -through`` its data input, and the search of
+``u_align.release_pulse[1]`` had not ended after 40 minutes; the pick
+now searches with ``-to`` (the same paths, a second each). The
+changed-path timing had the same fault at the top (its first session ran
+33 minutes and was stopped) and now reads each pin's own slack property,
+which gave the partition's figures below again to the last digit.
+
+``make metal LEVEL=diopside_str PATCH=eco/diopside_str/trial.patch``::
+
+  [INFO FLW-0988] 5 connections changed on 4 nets, 2 wires destroyed.
+  [INFO FLW-1013] Non-default rule lifted from 61 untouched nets for the route.
+  [INFO FLW-1014] Non-default rule put back: 61 nets keep their released wires, 0 were rerouted.
+  [INFO FLW-0994] Metal change trial.patch: 5 connections on 4 nets, 0 nets routed again after DRT-1231, 211255 cells (none added, moved or removed), 0 routing violations, 4436 s.
+
+The router's first pass over the whole top found 29 violations, all
+cleared by the fourth pass. The stage took 4,436 s at 4 threads, nearly
+all in the router's passes over the whole die, then the final report and
+GDS about 9 minutes. The changed paths timed by the flow (``make
+metal-timing``, 35 pins, worst of each):
+
+::
+
+  corner  check   before    after
+  SS      setup   552.1     571.1 ps
+  SS      hold     83.6      70.6 ps
+  FF      setup   762.7     770.4 ps
+  FF      hold     23.8      16.4 ps
+
+The worst hold at both corners is not on the new branch but on the other
+loads of the driver's net (``_2071_/Y`` through the buffer ``place5558`` to the
+endpoint beyond it): the cut moved the net's wire, and their hold fell by 7.4 ps at
+FF and 13.0 ps at SS. The patched input ``u_stage3.toward_lane_first[8]``
+gained hold (58.3 to 70.6 ps at FF) and lost 8.5 ps of setup at FF
+(841.6 to 833.1 ps). No short path was made, so no buffer or delay cell
+of the group was used.
+
+``signoff run signoff/diopside_str-metal.toml -D variant=metal_trial
+--only frozen,routing,lvs,equiv,slack -j 6`` with its own ``--out``:
+SIGNOFF PARTIAL (not signed off), 5 of 5 run checks passed in 755 s.
+Figures: cells added, removed, resized and moved 0, nets rerouted 4 (the
+patch's four), base layers, ports, pins, pin order, outline, logic and
+clock tree unchanged; setup func SS +35.2 ps (release +34.7 ps), hold
++8.427 ps (release +8.433 ps), wire 356,800 um. DRC runs as a run of its
+own (``--only drc -j 5``, own ``--out``), beside the run above; its
+result is not yet recorded.
+
+Partition: trial on release 1.2
+-------------------------------
 
 Run on the partition of the release build of commit 5c27a3d (make
 signoff from a clean checkout, the partition signed off with SIGNOFF PASS
@@ -47,10 +106,10 @@ nets rerouted 4 (the patch's four), wire 184,412.8 um. Slack equals the
 release's to the last digit: setup func SS +40.159 ps, hold func
 SS/TT/FF +6.216/+5.595/+1.172 ps, hold shift FF +0.725 ps.
 
-The top's trial was not run: the pick of its patch in the band
-(``make metal-trial LEVEL=diopside_str``, group ``band3``) had not
-finished after 40 minutes and was stopped, so neither the top's change
-nor its sign-off has figures.
+The partition of release 1.2 as declared is this build's: its stages
+were current in the declaring run, and its released database and GDS are
+byte-identical to the ones of this trial (``cmp``), so the trial stands
+for release 1.2.
 
 Earlier runs
 ------------

@@ -58,3 +58,6 @@ ramrow_first_top,diopside_str,88222cc,eco_vt,5.7,,8.1,0,0,9289,1059,60.8,131,top
 ramrow_release_lane,str_lane,f686f4c,6_final,43.0,0.0,1.8,,0,43930,6402,59.6,103,top_ram_row_trunk.rst
 ramrow_release_top,diopside_str,f686f4c,eco_vt,82.6,,8.1,0,0,9289,1059,60.8,103,top_ram_row_trunk.rst
 metal_trial_lane,str_lane,5c27a3d,metal_trial,40.2,,0.7,,0,,,,33.4,metal_change_trial.rst
+release12_lane,str_lane,6b66d02,6_final,40.2,0.0,0.7,,0,44432,6468,60.6,209,spare_release.rst
+release12_top,diopside_str,6b66d02,eco_vt,34.7,,8.4,0,0,9673,1102,60.8,209,spare_release.rst
+metal_trial_top,diopside_str,6b66d02,metal_trial,35.2,,8.4,,,9673,1102,,74,metal_change_trial.rst

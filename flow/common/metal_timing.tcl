@@ -26,8 +26,8 @@ proc metal_worst { pin delay } {
   if { $slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20 } {
     return ""
   }
-  set endpoint [expr { [metal_is_register_input $pin] ? [get_full_name $pin] : "a path through it" }]
-  return [list $slack $endpoint]
+  set where [expr { [metal_is_register_input $pin] ? "at" : "through" }]
+  return [list $slack "$where [get_full_name $pin]"]
 }
 
 set channel [open $::env(TIMING_PINS)]
@@ -104,7 +104,7 @@ proc metal_describe { worst } {
   if { $worst eq "" } {
     return none
   }
-  return [format "%.1f ps at %s" [lindex $worst 0] [lindex $worst 2]]
+  return [format "%.1f ps %s" [lindex $worst 0] [lindex $worst 2]]
 }
 foreach {kind check} {worst_setup setup worst_hold hold} {
   if { [set $kind] ne "" && [lindex [set $kind] 0] < 0 } {

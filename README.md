@@ -12,18 +12,18 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 
 ![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The top as signed off in release 1.1, 920.16 x 183.60 um, with the eight
+The top as signed off in release 1.2, 920.16 x 183.60 um, with the eight
 partitions along the north edge, each lane's four RAMs beneath them under
 one top line and the top's logic in the band along the south edge (after
-its timing and threshold ECOs, commit f686f4c). The routed partition is
+its timing and threshold ECOs, commit 6b66d02). The routed partition is
 shown in [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Targets and results
 
 Figures come from the release sign-off runs of both levels in one `make
-signoff` of commit f686f4c on a clean checkout, and flat figures from
+signoff` of commit 6b66d02 on a clean checkout, and flat figures from
 `make flat-timing` and `make clock-report` in the same run, on those
-runs' netlists and extraction (`runs/top_ram_row_trunk.rst`). Figures
+runs' netlists and extraction (`runs/spare_release.rst`). Figures
 that rest on the SRAMs' typical-only model are estimates. `doc/reports/`
 holds excerpts of these runs: the worst setup and hold path of each path
 group by mode and level, the flat timing report and the clock report.
@@ -33,72 +33,82 @@ group by mode and level, the flat timing report and the clock report.
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
 | Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
-| Partition cells | 29,000 planned | 42,074 at synthesis, 43,930 placed | lane sign-off |
-| Partition utilization | 58 +/- 4% | 59.6% | `make check-targets` |
+| Partition cells | 29,000 planned | 42,074 at synthesis, 44,432 placed (514 spares) | lane sign-off |
+| Partition utilization | 58 +/- 4% | 60.2% | `make check-targets` |
 | Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
 | Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 920.16 x 183.60 um, 5.01:1, 168,941 um2 | top sign-off goals |
-| Partition setup, SS | 0 | +43.0 ps (func), +2,460 ps (shift) | lane sign-off |
-| Partition hold, SS / TT / FF | 0 | +13.3 / +9.2 / +2.4 ps (func), +1.8 ps FF (shift) | lane sign-off |
-| Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 235.5 ps mean, clock slew 55.9 ps TT | lane sign-off |
-| Top setup, SS | 0 | +82.6 ps (func), +2,565 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF | 0 | +8.1 / +13.9 / +10.2 ps (func), +10.2 ps FF (shift) | top sign-off |
-| Top clock slew, TT | 60 ps | 34.9 ps | top sign-off |
-| core_clk, block pin to partition pins, flat SS | 300 ps | 287.3 to 292.9 ps | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | 262.6 ps | `make clock-report` |
-| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 555.5 ps, skew 63.1 ps (44.1 ps FF) | `make clock-report` |
-| ctl_clk insertion, SS | 714 ps | 531.6 ps | `make clock-report` |
-| rx_clk insertion and skew, SS | 350 ps, 80 ps | 243 to 244 ps, 13.9 ps | `make clock-report` |
-| Flat setup and hold, func, SS / FF | 0 | setup +51.2 ps SS, hold +4.6 ps FF (core_clk), +9.7 ps SS (ctl_clk) | `make flat-timing` |
-| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 57.9 / 31.6 ps, 96.5 / 49.4 ps | `make flat-timing` |
-| Entry data bound, SS / FF | 1.5 ns | 218.1 / 111.5 ps | `make flat-timing` |
-| Shift hold between levels, SS / FF | 0 | at least 84.8 / 37.6 ps | `make flat-timing` |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.285% partition, 0.785% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.03 mW a partition, 345.6 mW the block with its RAMs (estimate) | lane and top sign-off |
-| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top) | lane and top sign-off |
+| Partition setup, SS | 0 | +40.2 ps (func), +1,968 ps (shift) | lane sign-off |
+| Partition hold, SS / TT / FF | 0 | +6.2 / +5.6 / +1.2 ps (func), +0.7 ps FF (shift) | lane sign-off |
+| Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 231.8 ps mean, clock slew 56.2 ps TT | lane sign-off |
+| Top setup, SS | 0 | +34.7 ps (func), +2,528 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF | 0 | +8.8 / +8.4 / +8.5 ps (func), +8.5 ps FF (shift) | top sign-off |
+| Top clock slew, TT | 60 ps | 51.7 ps | top sign-off |
+| core_clk, block pin to partition pins, flat SS | 300 ps | 287.3 to 291.5 ps | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | 261.8 ps | `make clock-report` |
+| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 553.3 ps, skew 75.3 ps (42.9 ps FF) | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 527.9 ps | `make clock-report` |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 249.7 to 250.7 ps, 22.1 ps | `make clock-report` |
+| Flat setup and hold, func, SS / FF | 0 | setup +34.7 ps SS, hold +2.1 ps FF (core_clk), +8.8 ps SS (ctl_clk) | `make flat-timing` |
+| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 58.2 / 31.8 ps, 96.8 / 49.4 ps | `make flat-timing` |
+| Entry data bound, SS / FF | 1.5 ns | 239.8 / 113.4 ps | `make flat-timing` |
+| Shift hold between levels, SS / FF | 0 | at least 108.9 / 47.3 ps | `make flat-timing` |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.241% partition, 0.790% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.13 mW a partition, 346.4 mW the block with its RAMs (estimate) | lane and top sign-off |
+| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top; LVS traces metal to cell pins, no device deck) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
 ## Status
 
-Release 1.2 (spare cells at both levels and a scripted metal-only
-change) is built but not declared. One `make signoff` with release runs
-from a clean checkout of commit 5c27a3d gave SIGNOFF PASS at both levels
-(28 and 30 checks, records 18 of 18), and the scan shift, reset
-simulation, targets, spare reports, flat timing and hand-off passed, but
-`make clock-report` failed the core_clk trunk share of lanes 2 to 5
-(300.8 to 303.7 ps against 300 ps, `runs/spare_release.rst`, listed in
-`signoff/pending`). Each level carries spare groups (`spare_<group>_<cell>`,
-514 cells in the partition, 232 in the top, `doc/reports/*_spares.rst`).
-`make metal` applies a patch from `eco/LEVEL/` to a level's released
-database in metal alone; on the partition's trial patch (a pair of spare
-inverters) sign-off's frozen, routing, DRC, LVS, equivalence and slack
-checks passed with no cell added, moved or resized and 4 nets rerouted
-(`runs/metal_change_trial.rst`). The top's trial was not run. LVS on
-this kit traces the GDS's metal and vias to cell pins and ports and
-extracts no device; DRC runs the flow's KLayout deck on sign-off's
-sampled windows; the partition's netlist is proved equal to the RTL
-except 17 CRC register bits (`u_rx.crc_running`, `u_rx.crc_previous`)
-that rest on 64 random runs of 20,000 cycles with 0 differences. The
-figures below are release 1.1's.
-
-Release 1.1 is the design of commit f686f4c, and it is signed off
+Release 1.2 is the design of commit 6b66d02, and it is signed off
 against every target of its specification: one `make signoff` from a
 clean checkout of that commit, with release runs at both levels,
 
     make signoff LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
 
 gave SIGNOFF PASS for the partition `str_lane` (28 checks) and the top
-`diopside_str` (30 checks, its record compared), and every own check
-passed: flat timing of both levels in both modes at SS and FF with every
-Gray bus, the clock report, the scan shift through every chain, the
-four-state reset simulation, the targets and the hand-off views. The
-target exited 0 after 102 min 43 s, reusing a build folder whose stages
-were all current (`runs/top_ram_row_trunk.rst`). Later commits change
-only documents, run records, the list of open items and one comment in
-the Makefile. Figures that rest on the SRAMs'
-typical-only view are estimates, and DRC runs on sign-off's sampled
-windows.
+`diopside_str` (30 checks), both records compared 18 of 18, and every
+own check passed: flat timing of both levels in both modes at SS and FF
+with every Gray bus, the clock report, the scan shift through every
+chain, the four-state reset simulation, the targets, the spare reports
+and the hand-off views. The target exited 0 after 3 h 29 min, reusing a
+build folder whose stages were current except the top's two ECOs
+(`runs/spare_release.rst`). Later commits change only documents, run
+records, the list of open items and the metal-only stage's scripts.
+Figures that rest on the SRAMs' typical-only view are estimates.
 
+Release 1.2 adds spare cells to release 1.1: 25 groups of about 20
+cells on a grid in the partition and one group in the band under each
+partition plus three at the central logic in the top
+(`spare_<group>_<cell>`: inverters, buffers, hold delay cells, NAND,
+NOR, AOI, OAI, XOR, XNOR, multiplexers, scan flops on their clock's
+tree and chain, ties; `doc/reports/*_spares.rst`). A fix after release
+is a patch in `eco/LEVEL/` naming the spare pins to connect and the nets
+to cut and join; `make metal LEVEL=... PATCH=...` applies it to the
+released database in metal alone and writes a flow variant with its
+GDS, views and timing, and `signoff/LEVEL-metal.toml` signs it off
+against the release with a `[frozen]` table (`doc/flow.rst`,
+`doc/integration.rst`). A trial patch of two spare inverters in a
+non-critical net passed frozen, routing, LVS, equivalence and slack at
+each level, and DRC at the partition, with no cell added, moved or
+resized and 4 nets rerouted (`runs/metal_change_trial.rst`); the top
+trial's DRC run is not yet recorded. The trials are not released. The first
+build of 1.2 missed the core_clk trunk share by up to 3.7 ps because the
+top's timing ECO rerouted three trunk nets onto M2 and M4; the ECO now
+keeps the wires of nets it does not change.
+
+What the checks judge: LVS on this kit traces the GDS's metal and vias
+to cell pins and ports and extracts no device; DRC runs the flow's
+KLayout deck on sign-off's sampled windows and leaves out the rules that
+stock blocks also break (13,811 markers in the partition's windows,
+121,047 in the top's); the partition's netlist is proved equal to the
+RTL except 17 CRC register bits (`u_rx.crc_running`, `u_rx.crc_previous`)
+whose XOR cones need more SAT conflicts than the check allows, and which
+rest on 64 random runs of 20,000 cycles with 0 differences
+(`doc/integration.rst`, "What the sign-off checks judge").
+
+Release 1.1 (commit f686f4c) was signed off the same way without spares
+(`runs/top_ram_row_trunk.rst`) and stays buildable at its commit.
 Release 1.1 differs from release 1.0 (commit ac8e4f3) in the top alone.
 Every RAM of the row now stands under one top line, so the core_clk
 trunk nodes stand at their points and lane 4's trunk share is 289.5 ps
@@ -123,14 +133,22 @@ Closed:
   the hand-off views (`make handoff`), as above.
 - Flow stages rebuild by content at fixed thread counts, and a build from
   an empty `build/` repeats the signed layout (`doc/flow.rst`).
+- Spare cells at both levels and the scripted metal-only change, with its
+  patch reader (stopping every bad patch in `tests/cases/metal/`), its
+  sign-off configurations at both levels and for a top paired with a
+  partition change, and a trial at each level (`runs/metal_change_trial.rst`).
 
 Open (each listed in `signoff/pending` with its figures):
 
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
-- The bench's ten runs took 37.4 and 38.2 s in the release runs and
-  42.4 s in one top run on a machine loaded by a second `make signoff`,
-  where sign-off advises 40 s.
+- The bench's ten runs took 50 and 60 s in release 1.2's runs, on a
+  machine loaded by the top's ECO route and the scan simulation (37.4
+  and 38.2 s in release 1.1's), where sign-off advises 40 s.
+- No metal-only patch that makes a short path and repairs it with a
+  group's buffer or delay cell has been run (review finding E5).
+- 17 CRC register bits of the partition rest on random cycles in the
+  equivalence to the RTL (above).
 
 ## Building and testing
 
