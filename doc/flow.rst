@@ -433,11 +433,14 @@ pins of every changed net are timed on the release copy and on the
 variant, at SS and at FF in a session each, with the flow's constraints
 and each database's extraction. ``reports/.../metal_<patch>/``
 holds each pin's worst setup and hold slack
-(``metal_timing_before_slow.txt`` and so on), and each session's log
-closes with the worst of them (FLW-0996) and warns when the change
-misses setup or hold (FLW-0997). On the partition the whole target took
-26 minutes at 4 threads, 20 of them in the stage, nearly all in the
-detailed router's passes over the whole die.
+(``metal_timing_before_slow.txt`` and so on), read from each pin's own
+slack property, and full reports of the paths to each register input on
+the changed nets; each session's log closes with the worst of them
+(FLW-0996) and warns when the change misses setup or hold (FLW-0997).
+Path searches ``-through`` a pin did not end at the top, so none is
+made. On the partition the whole target took 26 minutes at 4 threads,
+20 of them in the stage; on the top the stage took 74 minutes at 4
+threads, nearly all in the detailed router's passes over the whole die.
 
 A change to the partition is one change to all eight copies, so the top
 is paired with it on the changed views and GDS. The top's variant takes
