@@ -631,9 +631,8 @@ pair yet, so a change to be released runs them by hand on its variants.
 ``doc/flow.rst`` gives the patch format and the stages. A trial patch of
 two spare inverters in a non-critical register input ran at each level
 on release 1.2: no cell added, moved or resized, 4 nets rerouted, and
-sign-off's frozen, routing, LVS, equivalence and slack checks passed,
-and DRC at the partition (``runs/metal_change_trial.rst``; the top
-trial's DRC run is not yet recorded). The trials are not released.
+sign-off's frozen, routing, DRC, LVS, equivalence and slack checks
+passed (``runs/metal_change_trial.rst``). The trials are not released.
 
 Known limits
 ------------

@@ -56,9 +56,11 @@ SIGNOFF PARTIAL (not signed off), 5 of 5 run checks passed in 755 s.
 Figures: cells added, removed, resized and moved 0, nets rerouted 4 (the
 patch's four), base layers, ports, pins, pin order, outline, logic and
 clock tree unchanged; setup func SS +35.2 ps (release +34.7 ps), hold
-+8.427 ps (release +8.433 ps), wire 356,800 um. DRC runs as a run of its
-own (``--only drc -j 5``, own ``--out``), beside the run above; its
-result is not yet recorded.
++8.427 ps (release +8.433 ps), wire 356,800 um. DRC ran as a run of its
+own (``--only drc -j 5``, own ``--out``) beside the run above: PASS, 3
+of 3 items, on 354 of the die's 1,767 windows, 121,050 markers in the 16
+rules that stock blocks also break (121,047 in release 1.2's run), 5,888
+s.
 
 Partition: trial on release 1.2
 -------------------------------

@@ -89,10 +89,9 @@ released database in metal alone and writes a flow variant with its
 GDS, views and timing, and `signoff/LEVEL-metal.toml` signs it off
 against the release with a `[frozen]` table (`doc/flow.rst`,
 `doc/integration.rst`). A trial patch of two spare inverters in a
-non-critical net passed frozen, routing, LVS, equivalence and slack at
-each level, and DRC at the partition, with no cell added, moved or
-resized and 4 nets rerouted (`runs/metal_change_trial.rst`); the top
-trial's DRC run is not yet recorded. The trials are not released. The first
+non-critical net passed frozen, routing, DRC, LVS, equivalence and slack
+at each level with no cell added, moved or resized and 4 nets rerouted
+(`runs/metal_change_trial.rst`); the trials are not released. The first
 build of 1.2 missed the core_clk trunk share by up to 3.7 ps because the
 top's timing ECO rerouted three trunk nets onto M2 and M4; the ECO now
 keeps the wires of nets it does not change.
