@@ -2,7 +2,7 @@
 
 module str_elastic_buffer_tb;
 
-  parameter int EB_DEPTH = 16;
+  parameter int EB_DEPTH = 20;
 
   // clocks: core 1 ns, rx 8 ns at a random phase, with stalls and speed-ups on demand
   logic core_clk = 1'b0;
@@ -169,6 +169,13 @@ module str_elastic_buffer_tb;
   int          restarts = 0;
   bit          restart_expected = 1'b1;
   int          core_events_seen [3] = '{0, 0, 0};
+  int unsigned held_block;
+  realtime     rewrite_time;
+  int          release_trials = 0;
+  int          release_hold;
+  int          errors_before;
+  string       refused_at = "";
+  string       started_at = "";
   int          overflows = 0;
   int          underflows = 0;
   bit          lane_reset_last = 1'b1;
@@ -234,6 +241,70 @@ module str_elastic_buffer_tb;
     end while (!running);
   endtask
 
+  // A release that the top sends in the last cycle in which it still sees
+  // lane_ready reaches the buffer six cycles after lane_ready falls, through
+  // two stage registers each way and the top's and the partition's own
+  // registers, and takes the held entry two cycles later. The buffer sees
+  // the writer four cycles late, through the pointer synchronizer and its
+  // decode register.
+  localparam real HOLD_MARGIN = 12.0;
+
+  // releases from this many cycles before lane_ready falls must start the lane
+  localparam int MUST_START = 4;
+
+  task automatic core_reset_pulse();
+    #0.1 core_rst = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #0.1 core_rst = 1'b0;
+  endtask
+
+  // One release pulse n cycles before lane_ready falls (n = 1 is its last
+  // high cycle), after a core reset. The lane must start on the multiblock
+  // start that lane_ready announced, or for a release near or after the fall
+  // not start at all, and it must never flag overflow or underflow at once.
+  task automatic release_before_fall(input int n, input int hold);
+    int unsigned announced;
+    int          first_block;
+    bit          started;
+    bit          flagged;
+
+    core_reset_pulse();
+    do @(posedge core_clk); while (!lane_ready);
+    announced = block_count - block_count % 32;
+    repeat (hold - n - 1) @(posedge core_clk);
+    #0.1 release_pulse = 1'b1;
+    @(posedge core_clk);
+    #0.1 release_pulse = 1'b0;
+
+    started = 1'b0;
+    flagged = 1'b0;
+    first_block = -1;
+    repeat (24) begin
+      @(posedge core_clk);
+      started |= running;
+      flagged |= overflow || underflow;
+      if (entry_valid && first_block < 0) first_block = int'(entry_samples[31:0]);
+    end
+    release_trials++;
+
+    if (first_block >= 0 && first_block != int'(announced)) begin
+      fail($sformatf("release %0d cycles before lane_ready fell: first entry is block %0d, %0d entries after the announced multiblock start %0d (lane_ready held %0d cycles)",
+                     n, first_block, first_block - int'(announced), announced, hold));
+    end else if (flagged) begin
+      fail($sformatf("release %0d cycles before lane_ready fell: overflow or underflow at once, first entry %0d, announced %0d",
+                     n, first_block, announced));
+    end else if (started && first_block < 0) begin
+      fail($sformatf("release %0d cycles before lane_ready fell: the lane runs but reads no entry", n));
+    end else if (!started && n >= MUST_START) begin
+      fail($sformatf("release %0d cycles before lane_ready fell was refused (lane_ready held %0d cycles)", n, hold));
+    end
+    if (!started) begin
+      refused_at = {refused_at, $sformatf(" %0d", n)};
+    end else if (first_block == int'(announced) && !flagged) begin
+      started_at = {started_at, $sformatf(" %0d", n)};
+    end
+  endtask
+
   task automatic run_entries(input int count);
     int start;
     start = entries_read;
@@ -296,12 +367,19 @@ module str_elastic_buffer_tb;
     restart_expected = 1'b0;
     repeat (3) @(posedge rx_clk);
     do @(posedge core_clk); while (!lane_ready);
-    // the held start is overwritten after EB_DEPTH more entries, and the next
-    // one arrives a multiblock after the first
+    // the held start is given up before the writer can reach its entry again,
+    // and the next one arrives a multiblock after the first
     ready_time = $realtime;
+    held_block = block_count - block_count % 32;
+    rewrite_time = block_time[held_block % 65536] - 0.2 + 8.0 * (EB_DEPTH + 1);
     do @(posedge core_clk); while (lane_ready && $realtime - ready_time < 400);
-    if ($realtime - ready_time < 8 * EB_DEPTH - 8 || $realtime - ready_time > 8 * EB_DEPTH + 24) begin
-      fail($sformatf("lane_ready held %0.1f ns before a release, expected about %0d", $realtime - ready_time, 8 * EB_DEPTH + 8));
+    if ($realtime - 1.0 > rewrite_time - HOLD_MARGIN) begin
+      fail($sformatf("lane_ready fell %0.1f ns after it rose and %0.1f ns before block %0d rewrites the held entry of block %0d (negative: after), at least %0.1f ns before needed",
+                     $realtime - 1.0 - ready_time, rewrite_time - ($realtime - 1.0), held_block + EB_DEPTH, held_block,
+                     HOLD_MARGIN));
+    end else begin
+      $display("ok   lane_ready held %0.1f ns, falls %0.1f ns before the held entry can be rewritten", $realtime - 1.0 - ready_time,
+               rewrite_time - ($realtime - 1.0));
     end
     do @(posedge core_clk); while (!lane_ready && $realtime - ready_time < 400);
     if ($realtime - ready_time < 248 || $realtime - ready_time > 264) begin
@@ -368,8 +446,24 @@ module str_elastic_buffer_tb;
     run_entries(60);
     $display("ok   lock lost restart");
 
+    // releases against the fall of lane_ready, which is timed without a release first
+    restart_expected = 1'b1;
+    errors_before = errors;
+    core_reset_pulse();
+    do @(posedge core_clk); while (!lane_ready);
+    release_hold = 0;
+    do begin
+      @(posedge core_clk);
+      release_hold++;
+    end while (lane_ready && release_hold < 400);
+    for (int n = -10; n <= 14; n++) begin
+      release_before_fall(n, release_hold);
+    end
+    $display("%s releases against lane_ready held %0d cycles: on the announced start at n =%s, refused at n =%s",
+             errors == errors_before ? "ok  " : "FAIL", release_hold, started_at, refused_at);
+
     $display("gray steps %0d, entries %0d, restarts %0d", gray_steps, entries_read, restarts);
-    checks = entries_read + gray_steps;
+    checks = entries_read + gray_steps + release_trials;
     if (errors == 0) $display("PASS str_elastic_buffer_tb depth %0d phase %0.3f", EB_DEPTH, rx_phase);
     else $display("FAIL str_elastic_buffer_tb depth %0d phase %0.3f: %0d errors", EB_DEPTH, rx_phase, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
