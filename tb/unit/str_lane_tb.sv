@@ -182,6 +182,10 @@ module str_lane_tb;
   int      blocks_checked = 0;
   bit      restart_expected = 1'b1;
   int      samples_checked = 0;
+  int      loop_trials = 0;
+  int      errors_before;
+  string   loop_outcomes = "";
+  string   slip_outcomes = "";
 
   wire        fwd_valid = u_lane.fwd_valid;
   wire        fwd_first = u_lane.fwd_first;
@@ -245,6 +249,253 @@ module str_lane_tb;
   endtask
 
   logic [31:0] value;
+  logic [31:0] coefficient_value;
+
+  // carrier bursts at the port, each with its Gardner error from the kept outputs
+  int  burst_samples = 0;
+  int  burst_error;
+  bit  burst_known;
+  int  previous_i = 0;
+  int  previous_q = 0;
+  int  older_i = 0;
+  int  older_q = 0;
+  int  completed_error;
+  bit  completed_known;
+  int  completed_samples;
+
+  always @(posedge core_clk) begin
+    if (cfg_busy === 1'b1) begin
+      previous_i = 0;
+      previous_q = 0;
+      older_i = 0;
+      older_q = 0;
+    end
+    if (car_valid === 1'b1) begin
+      int sample_i;
+      int sample_q;
+
+      if (burst_samples == 0) begin
+        burst_error = 0;
+        burst_known = 1'b1;
+      end
+      burst_known &= (^{car_sym, car_i, car_q}) !== 1'bx;
+      sample_i = int'($signed(car_i[11:0]));
+      sample_q = int'($signed(car_q[11:0]));
+      if (car_sym) begin
+        burst_error += (sample_i - older_i) * previous_i + (sample_q - older_q) * previous_q;
+      end
+      older_i = previous_i;
+      older_q = previous_q;
+      previous_i = sample_i;
+      previous_q = sample_q;
+      burst_samples++;
+    end else if (burst_samples > 0) begin
+      completed_error = burst_error;
+      completed_known = burst_known;
+      completed_samples = burst_samples;
+      burst_samples = 0;
+    end
+  end
+
+  // one strobe on the configuration bus, issued just after a clock edge; the
+  // lane takes it in the cycle after the next edge
+  task automatic cfg_strobe(input bit write, input logic [7:0] address, input logic [31:0] data);
+    #0.1;
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data[17:0];
+    @(posedge core_clk);
+    #0.1 cfg_valid = 1'b0;
+  endtask
+
+  // returns on the edge that sees the first sample of the next burst
+  task automatic wait_burst_start(output realtime start);
+    do @(posedge core_clk); while (car_valid === 1'b1);
+    do @(posedge core_clk); while (car_valid !== 1'b1);
+    start = $realtime;
+  endtask
+
+  function automatic string outcome_name(input bit whole, input bit none);
+    if (whole) return "whole";
+    if (none) return "none";
+    return "torn";
+  endfunction
+
+  function automatic int clamp18(input longint x);
+    return x > 16383 ? 16383 : x < -16384 ? -16384 : int'(x);
+  endfunction
+
+  function automatic int signed18(input logic [31:0] x);
+    return int'($signed(x[17:0]));
+  endfunction
+
+  // Write the lane takes k cycles after the cycle of a burst's last sample. Called
+  // on the edge that sees the burst's first sample, after spent more edges.
+  task automatic strobe_after_burst(input int k, input int spent, input logic [7:0] address, input logic [31:0] data);
+    repeat (93 + k - spent) @(posedge core_clk);
+    cfg_strobe(1'b1, address, data);
+  endtask
+
+  localparam logic [7:0] LANE_CTRL = 8'h00;
+  localparam logic [7:0] LOOP_GAIN = 8'h01;
+  localparam logic [7:0] TAU_INIT = 8'h02;
+  localparam logic [7:0] TAU = 8'h07;
+  localparam logic [7:0] SLIP_COUNT = 8'h08;
+  localparam int         HELD_TAU = 167;
+  localparam int         KP_SHIFT = 13;
+  localparam int         KI_SHIFT = 8;
+
+  // LANE_CTRL written 1 as a loop update comes, k cycles after the last sample
+  // of a burst, with TAU_INIT at HELD_TAU and the loop off until then. The next
+  // block must take HELD_TAU (no update) or the whole update, never the
+  // proportional step alone. The loop is turned off again during that block,
+  // so every burst serves one write. A burst whose error cannot tell the torn
+  // update from the others is not counted, and its write is repeated.
+  task automatic loop_enable_against_update(input int first_k, input int last_k);
+    realtime start;
+    int      k;
+    int      spent;
+    int      error_value;
+    int      whole;
+    int      torn;
+    int      tau_read;
+    int      untold;
+
+    wait_burst_start(start);
+    cfg_access(1'b1, LANE_CTRL, 32'h0, value);
+    spent = 5;
+    k = first_k;
+    untold = 0;
+    while (k <= last_k) begin
+      strobe_after_burst(k, spent, LANE_CTRL, 32'h1);
+      wait_burst_start(start);
+      error_value = completed_error;
+      cfg_access(1'b0, TAU, 32'h0, value);
+      tau_read = signed18(value);
+      cfg_access(1'b1, LANE_CTRL, 32'h0, value);
+      spent = 10;
+      if (!completed_known || completed_samples != 96) begin
+        fail($sformatf("LANE_CTRL against a loop update, k = %0d: the burst had %0d samples, known %b", k,
+                       completed_samples, completed_known));
+        return;
+      end
+      whole = clamp18(longint'(HELD_TAU) + longint'(error_value >>> KP_SHIFT)
+                      + longint'(clamp18(longint'(error_value >>> KI_SHIFT))));
+      torn = clamp18(longint'(HELD_TAU) + longint'(error_value >>> KP_SHIFT));
+      if (torn == HELD_TAU || torn == whole) begin
+        untold++;
+        if (untold == 4) begin
+          fail($sformatf("LANE_CTRL against a loop update, k = %0d: four bursts in a row cannot tell the outcomes apart", k));
+          return;
+        end
+        continue;
+      end
+      untold = 0;
+      loop_trials++;
+      if (tau_read != HELD_TAU && tau_read != whole) begin
+        fail($sformatf("LANE_CTRL written 1, taken %0d cycles after the last sample of a burst with E = %0d: the next block uses tau %0d, expected %0d (no update) or %0d (whole update)%s",
+                       k, error_value, tau_read, HELD_TAU, whole, tau_read == torn ? ", which is the proportional step alone" : ""));
+      end
+      loop_outcomes = {loop_outcomes, $sformatf(" %0d:", k), outcome_name(tau_read == whole, tau_read == HELD_TAU)};
+      k++;
+    end
+  endtask
+
+  // LANE_CTRL written 0 as an update that applies a slip comes, k cycles after
+  // the last sample of its burst, at LOOP_GAIN 0. The loop is enabled from
+  // TAU_INIT 0 two bursts earlier and followed from the burst errors: its
+  // first update decides a slip, which shows in the spacing of the next burst
+  // start and is applied at the update that the write meets. That update must
+  // run whole, counting the slip and deciding the next one, whose moved read
+  // shows two burst starts later, or not run and count nothing. A trial whose
+  // errors decide no slip at either update is not counted and is repeated.
+  task automatic loop_disable_against_slip(input int first_k, input int last_k);
+    realtime     enabled_start;
+    realtime     first_start;
+    realtime     applying_start;
+    realtime     after_start;
+    realtime     moved_start;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          k;
+    int          counted;
+    int          tau_model;
+    int          integral_model;
+    int          first_slip;
+    int          second_slip;
+    int          pending_slip;
+    int          spacing;
+    int          first_spacing;
+    int          void_trials;
+    bit          known;
+
+    wait_burst_start(enabled_start);
+    cfg_access(1'b1, LANE_CTRL, 32'h1, value);
+    wait_burst_start(first_start);
+    k = first_k;
+    void_trials = 0;
+    while (k <= last_k) begin
+      tau_model = 0;
+      integral_model = 0;
+      known = completed_known;
+      loop_update(completed_error, 0, tau_model, integral_model, first_slip);
+      wait_burst_start(applying_start);
+      first_spacing = int'(applying_start - first_start);
+      known &= completed_known;
+      loop_update(completed_error, 0, tau_model, integral_model, pending_slip);
+      cfg_access(1'b0, SLIP_COUNT, 32'h0, count_before);
+      strobe_after_burst(k, 5, LANE_CTRL, 32'h0);
+      repeat (30) @(posedge core_clk);
+      cfg_access(1'b0, SLIP_COUNT, 32'h0, count_after);
+      counted = int'(count_after[7:0] - count_before[7:0]) + int'(count_after[15:8] - count_before[15:8]);
+
+      // the next trial's loop is enabled during the burst after the write
+      wait_burst_start(after_start);
+      known &= completed_known;
+      loop_update(completed_error, first_slip, tau_model, integral_model, second_slip);
+      if (k < last_k || first_slip == 0 || second_slip == 0) begin
+        cfg_access(1'b1, LANE_CTRL, 32'h1, value);
+      end
+      wait_burst_start(moved_start);
+      spacing = int'(moved_start - after_start);
+      first_start = moved_start;
+
+      if (!known) begin
+        fail($sformatf("LANE_CTRL against a slip, k = %0d: unknown carrier samples", k));
+        return;
+      end
+      if (first_slip == 0 || second_slip == 0) begin
+        void_trials++;
+        if (void_trials == 4) begin
+          fail($sformatf("LANE_CTRL against a slip, k = %0d: four trials in a row decide no slip", k));
+          return;
+        end
+        continue;
+      end
+      void_trials = 0;
+      loop_trials++;
+      if (first_spacing != 384 - 4 * first_slip) begin
+        fail($sformatf("LANE_CTRL against a slip, k = %0d: the slip decided at the loop's first update shows as bursts %0d cycles apart, expected %0d",
+                       k, first_spacing, 384 - 4 * first_slip));
+      end
+      if (!(counted == 0 && spacing == 384 || counted == 1 && spacing == 384 - 4 * second_slip)) begin
+        fail($sformatf("LANE_CTRL written 0, taken %0d cycles after the last sample of a burst whose update applies a slip: SLIP_COUNT moved by %0d and the slip it decides shows as bursts %0d cycles apart, expected no count and 384, or one count and %0d",
+                       k, counted, spacing, 384 - 4 * second_slip));
+      end
+      slip_outcomes = {slip_outcomes, $sformatf(" %0d:", k), outcome_name(counted == 1 && spacing != 384, counted == 0 && spacing == 384)};
+      k++;
+    end
+  endtask
+
+  // one loop update of the Gardner loop rules, gains 0, from a block's error;
+  // slip is the slip decided, 0 for none
+  task automatic loop_update(input int error_value, input int due, inout int tau_model, inout int integral_model,
+                             output int slip);
+    integral_model = clamp18(longint'(integral_model) + longint'(error_value));
+    tau_model = clamp18(longint'(tau_model) + longint'(error_value) + longint'(integral_model) - 8192 * longint'(due));
+    slip = tau_model >= 4096 ? 1 : tau_model < -4096 ? -1 : 0;
+  endtask
 
   task automatic wait_running(input int blocks);
     int target;
@@ -271,7 +522,15 @@ module str_lane_tb;
     restart_expected = 1'b0;
     $display("rx phase %0.3f ns", rx_phase);
 
-    wait_running(20);
+    // unity coefficients, kept through the resets, so that the carrier shows
+    // the samples that the Gardner loop sees
+    fork
+      wait_running(20);
+      for (int k = 0; k < 128; k++) begin
+        wait (cfg_busy === 1'b0);
+        cfg_access(1'b1, 8'h80 + 8'(k), 32'h4000, coefficient_value);
+      end
+    join
     $display("ok   running, release to first engine sample %0d cycles", latency);
 
     // crc errors counted through the registers, data checks off from here to the next reset
@@ -335,9 +594,26 @@ module str_lane_tb;
     wait_running(4);
     $display("ok   second 3 ns core reset, latency %0d", latency);
 
+    // LANE_CTRL writes against loop updates; slips end the input checks
+    restart_expected = 1'b1;
+    errors_before = errors;
+    cfg_access(1'b1, LOOP_GAIN, 32'(KI_SHIFT << 8 | KP_SHIFT), value);
+    cfg_access(1'b1, TAU_INIT, 32'(HELD_TAU), value);
+    cfg_access(1'b1, LANE_CTRL, 32'h1, value);
+    loop_enable_against_update(2, 6);
+    $display("%s LANE_CTRL written 1 against an update, next block's tau by k:%s", errors == errors_before ? "ok  " : "FAIL",
+             loop_outcomes);
+    errors_before = errors;
+
+    cfg_access(1'b1, LOOP_GAIN, 32'h0000, value);
+    cfg_access(1'b1, TAU_INIT, 32'h0, value);
+    loop_disable_against_slip(3, 7);
+    $display("%s LANE_CTRL written 0 against an update that applies a slip, by k:%s", errors == errors_before ? "ok  " : "FAIL",
+             slip_outcomes);
+
     if (errors == 0) $display("PASS str_lane_tb phase %0.3f latency %0d", rx_phase, latency);
     else $display("FAIL str_lane_tb phase %0.3f: %0d errors", rx_phase, errors);
-    $display("%0d passed, %0d failed", samples_checked - errors, errors);
+    $display("%0d passed, %0d failed", samples_checked + loop_trials - errors, errors);
     $finish;
   end
 
