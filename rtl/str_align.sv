@@ -46,7 +46,9 @@ module str_align (
   end
 
   // release decision
-  assign release_point = count_q == release_count;
+  // the count runs from the end of a core reset, so no release point is taken
+  // until SYSREF has phased it
+  assign release_point = sysref_seen && count_q == release_count;
   assign all_ready = (&(lane_ready | ~lane_enable)) & (|lane_enable);
 
   always_comb begin

@@ -1,5 +1,5 @@
 module str_elastic_buffer #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 20
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
@@ -268,6 +268,8 @@ module str_elastic_buffer #(
   logic [POINTER_BITS:0]   distance_raw;
   logic [POINTER_BITS:0]   distance;
   logic                    overrun;
+  logic                    hold_closing;
+  logic                    hold_closed;
   logic                    overflow_now;
   logic                    underflow_now;
 
@@ -292,6 +294,8 @@ module str_elastic_buffer #(
       running <= 1'b0;
       phase <= '0;
       overrun <= 1'b0;
+      hold_closing <= 1'b0;
+      hold_closed <= 1'b0;
       entry_valid <= 1'b0;
       overflow <= 1'b0;
       underflow <= 1'b0;
@@ -301,7 +305,15 @@ module str_elastic_buffer #(
       entry_valid <= due && !empty;
       overflow <= overflow_now;
       underflow <= underflow_now;
-      lane_ready <= ready || running;
+
+      // a held start is announced until the writer is three entries from
+      // rewriting it and taken until it is two away. the entry between covers
+      // the seven-cycle round trip of lane_ready and release through the top,
+      // and the last two cover pointer lag and the capture, so a release
+      // never reads a slot that is being rewritten
+      hold_closing <= distance >= (POINTER_BITS + 1)'(EB_DEPTH - 2);
+      hold_closed <= distance >= (POINTER_BITS + 1)'(EB_DEPTH - 1);
+      lane_ready <= running || (ready && !hold_closing);
       examine <= capture && !running;
       if (running) begin
         phase <= phase + 3'd1;
@@ -311,13 +323,13 @@ module str_elastic_buffer #(
         read_select <= {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
       end
       if (ready && !running) begin
-        if (release_pulse) begin
-          running <= 1'b1;
-        end else if (overrun) begin
-          // the held multiblock start was overwritten, so wait for the next one
+        if (hold_closed) begin
+          // too late for the held start, so wait for the next one
           ready <= 1'b0;
           read_code <= write_code_q;
           read_select <= one_hot(write_index_q);
+        end else if (release_pulse) begin
+          running <= 1'b1;
         end
       end
       if (examine && entry_q[64]) begin

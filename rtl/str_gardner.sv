@@ -148,6 +148,21 @@ module str_gardner (
     proportional_step <= limit(error >>> kp_shift);
   end
 
+  // loop_enable is taken once, at the first step, and a clear that arrives
+  // later in the update acts after it, so an update runs whole or not at all
+  logic update_tau;
+  logic update_slip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_tau <= 1'b0;
+      update_slip <= 1'b0;
+    end else begin
+      update_tau <= shifted && loop_enable;
+      update_slip <= update_tau;
+    end
+  end
+
   logic signed [17:0] integral;
   logic               started;
   logic               pending;
@@ -178,7 +193,7 @@ module str_gardner (
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
-    end else if (integrated && loop_enable) begin
+    end else if (update_tau) begin
       started <= 1'b1;
     end
   end
@@ -187,7 +202,7 @@ module str_gardner (
   always_ff @(posedge clk) begin
     if (rst) begin
       tau <= tau_init;
-    end else if (integrated && loop_enable) begin
+    end else if (update_tau) begin
       tau <= clamp(22'(partial + 22'(integral)));
     end else if (!loop_enable || !started) begin
       tau <= tau_init;
@@ -198,18 +213,21 @@ module str_gardner (
   logic decide_late;
   logic decide_early;
 
-  assign decide_late = tau_updated && loop_enable && !pending && tau >= SLIP_THRESHOLD;
-  assign decide_early = tau_updated && loop_enable && !pending && tau < -SLIP_THRESHOLD;
+  assign decide_late = update_slip && !pending && tau >= SLIP_THRESHOLD;
+  assign decide_early = update_slip && !pending && tau < -SLIP_THRESHOLD;
 
   always_ff @(posedge clk) begin
-    if (rst || !loop_enable) begin
+    if (rst) begin
       pending <= 1'b0;
       pending_due <= 1'b0;
-    end else if (integrated && pending) begin
+    end else if (update_tau && pending) begin
       pending <= !applying;
       pending_due <= 1'b1;
     end else if (decide_late || decide_early) begin
       pending <= 1'b1;
+      pending_due <= 1'b0;
+    end else if (!loop_enable && !update_tau && !update_slip) begin
+      pending <= 1'b0;
       pending_due <= 1'b0;
     end
   end
@@ -229,8 +247,8 @@ module str_gardner (
     end else begin
       slip_request <= decide_late || decide_early;
       slip_late <= decide_late;
-      slip_applied <= integrated && loop_enable && applying;
-      slip_applied_late <= integrated && loop_enable && applying && pending_late;
+      slip_applied <= update_tau && applying;
+      slip_applied_late <= update_tau && applying && pending_late;
     end
   end
 

@@ -1,5 +1,5 @@
 module str_lane #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
