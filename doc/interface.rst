@@ -250,12 +250,14 @@ open.
      - out
      - 18
      - core_clk
-     - read data, valid from the second core edge after the strobe until the next strobe
+     - read data, valid from cycle s + 3 for a read strobed in cycle s, and held
+       until the next read's data
    * - ``cfg_busy``
      - out
      - 1
      - core_clk
-     - the lane's core side is in reset: requests are ignored
+     - the lane's core side is in reset: requests are ignored. ``car_valid``
+       falls at most one cycle after ``cfg_busy`` rises
    * - ``irq_lane``
      - out
      - 1
@@ -361,11 +363,12 @@ one, so a simulation that reaches it fails. The write masks are tied high.
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses. Unused bits read as 0 and
-ignore writes. An access to an address outside the map completes with
-OKAY, reads 0 and writes nothing. The global registers are on ctl_clk in
-the top. The lane registers and coefficients live in each partition on
-core_clk and are reached through the configuration bus.
+Registers are 32 bits wide at word addresses. Address bits 1:0 are
+ignored. Unused bits read as 0 and ignore writes. An access to an address
+outside the map completes with OKAY, reads 0 and writes nothing. The
+global registers are on ctl_clk in the top. The lane registers and
+coefficients live in each partition on core_clk and are reached through
+the configuration bus.
 
 .. list-table:: Address windows
    :header-rows: 1
@@ -396,7 +399,9 @@ core_clk and are reached through the configuration bus.
      - ``LANE_ENABLE``
      - RW
      - 0xFF
-     - bit N enables lane N for release. A disabled lane is never released
+     - bit N enables lane N for release. A disabled lane is never released.
+       Clearing the bit of a running lane does not stop it. After its next
+       restart it is not released
    * - 0x008
      - ``RELEASE_COUNT``
      - RW
@@ -407,7 +412,7 @@ core_clk and are reached through the configuration bus.
      - RO
      - 0
      - bits 7:0 lane_ready of each lane, bits 15:8 lane released and reading,
-       bit 16 SYSREF seen since reset
+       bit 16 SYSREF seen since the last core reset (kept by ``s_axi_aresetn``)
    * - 0x010
      - ``IRQ_STATUS``
      - RO
@@ -417,7 +422,8 @@ core_clk and are reached through the configuration bus.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 7:0: irq is the OR of IRQ_STATUS and IRQ_ENABLE
+     - bits 7:0: ``irq`` is high while any bit is set in both ``IRQ_STATUS``
+       and ``IRQ_ENABLE``
 
 .. list-table:: Lane registers (offsets in the lane window)
    :header-rows: 1
@@ -459,7 +465,8 @@ core_clk and are reached through the configuration bus.
      - ``LANE_IRQ_ENABLE``
      - RW
      - 0
-     - same bits: irq_lane is the OR of LANE_EVENTS and LANE_IRQ_ENABLE
+     - same bits: ``irq_lane`` is high while any bit is set in both
+       ``LANE_EVENTS`` and ``LANE_IRQ_ENABLE``
    * - 0x018
      - ``CRC_ERRORS``
      - RO, write clears
@@ -469,7 +476,8 @@ core_clk and are reached through the configuration bus.
      - ``TAU``
      - RO
      - 0
-     - bits 17:0, signed delay used by the latest block, units of 1/8192 sample
+     - bits 17:0, signed delay used by the latest block since the lane's core
+       side left reset, 0 before the first (units of 1/8192 sample)
    * - 0x020
      - ``SLIP_COUNT``
      - RO
@@ -490,7 +498,9 @@ AXI4-Lite slave
 The slave handles one transaction at a time. A write needs both its
 address and data: ``s_axi_awready`` and ``s_axi_wready`` rise together
 for one ctl cycle once both valids are high, and the response follows. A
-read is accepted with ``s_axi_arready`` when no write is pending. When a
+read is accepted with ``s_axi_arready`` when no write is pending. A write
+is pending once ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. A
+read presented while only one of them is high is taken first. When a
 read and a write request are both valid in the same ctl cycle, the write
 is taken first and the read that follows returns the written value. A
 response is held until the master takes it, and no new request is
@@ -515,14 +525,16 @@ Reset of each domain alone
        core side: elastic-buffer read side (and, through the handshake below,
        the write side), overlap-save control, frame schedule, engine control,
        Gardner loop, carrier outputs, lane registers
-     - coefficients, global registers, AXI slave, receivers' lock state
+     - coefficients, global registers other than ``ALIGN_STATUS`` bit 16,
+       AXI slave, receivers' lock state
    * - ``rxN_rst_n``
      - lane N receiver (block lock, descrambler, CRC, multiblock alignment)
        and buffer write side, and through a synchronizer the lane's whole
-       core side as a core reset does, except its registers
-     - lane N registers and coefficients, other lanes, top
+       core side as a core reset does, except its registers other than
+       ``TAU``
+     - lane N registers other than ``TAU``, coefficients, other lanes, top
    * - ``s_axi_aresetn``
-     - AXI slave and global registers
+     - AXI slave and global registers other than ``ALIGN_STATUS`` bit 16
      - lanes, lane registers, coefficients, datapath
 
 A reset of either side of an elastic buffer holds the other side in reset
@@ -532,9 +544,12 @@ a short core reset cannot leave a stale write pointer behind. After any
 reset the write side starts at the next multiblock start, and the lane
 raises ``lane_ready`` once the buffer holds that first entry.
 
-The write side leaves reset only on edges of its rx_clk. A lane whose
-rx_clk is stopped during a core reset keeps its core side in reset until
-rx_clk runs again. Until then ``carN_valid`` and ``lane_ready`` stay low,
+The write side leaves reset only on edges of its rx_clk. ``rxN_rst_n``
+also acts only on edges of rxN_clk. With the clock stopped, the lane reads
+on until its buffer underflows, and that restart then holds its core side
+in reset until the clock runs again. A lane whose rx_clk is stopped
+during a core reset keeps its core side in reset until rx_clk runs
+again. Until then ``carN_valid`` and ``lane_ready`` stay low,
 and its register and coefficient accesses complete with SLVERR and write
 nothing. Its coefficients are kept. Because every enabled lane must be
 ready, no lane is released after that core reset until the clock runs or
@@ -554,7 +569,10 @@ Lane alignment and release
 The top counts a local multiblock clock of 256 core cycles. A SYSREF
 rising edge, seen through the input register, restarts the count at 0.
 At count ``RELEASE_COUNT`` the top may release lanes, each by a one-cycle
-``release`` pulse sent through the same number of registers.
+``release`` pulse sent through the same number of registers. SYSREF is a
+single pulse or periodic with a period that is a multiple of 256 core
+cycles. Once lanes run, an edge off the local multiblock boundary is not
+allowed: it moves every later release point.
 
 After a core reset, no lane is released until every enabled lane shows
 ``lane_ready``. All enabled lanes are then released on the same core
@@ -565,18 +583,19 @@ of one and the same multiblock when the lane skew is inside the release
 window. Once the common release has happened, a lane that was reset alone
 is released at the first release point after it shows ``lane_ready``,
 without disturbing the others. A lane that is enabled later is treated
-the same way.
+the same way. With no lane enabled the common release has not happened,
+and the lanes enabled later are released together.
 
 After its release a lane reads one entry every eight core cycles. It
 flags underflow when the entry it is due to read has not arrived and
 overflow when the writer is more than ``EB_DEPTH`` entries ahead.
 
 Overflow, underflow and a loss of ``mb_lock`` each restart the lane. Its
-core side returns to the state that its reset gives (registers and
-coefficients kept), its buffer's write side is cleared through the same
-handshake as a core reset and starts again at the next multiblock start,
-and the lane is released again at the first release point after it shows
-``lane_ready``. The other lanes are not disturbed.
+core side returns to the state that its reset gives (registers other
+than ``TAU`` and coefficients kept), its buffer's write side is cleared
+through the same handshake as a core reset and starts again at the next
+multiblock start, and the lane is released again at the first release
+point after it shows ``lane_ready``. The other lanes are not disturbed.
 
 Requests that meet
 ------------------
@@ -675,8 +694,9 @@ release logic and at the ``irq`` output.
      - A request that the lane takes one or two core cycles before
        ``cfg_busy`` rises completes with SLVERR although the lane took
        it. A write in that window changes the register and a read
-       returns 0. A request that reaches the lane while ``cfg_busy`` is
-       high writes nothing.
+       returns 0. At the partition, ``cfg_rdata`` carries the register's
+       value, and the block answers SLVERR with 0. A request that
+       reaches the lane while ``cfg_busy`` is high writes nothing.
        After a SLVERR on a lane write, software must read the register
        back rather than repeat the write, because a repeated
        write-one-to-clear can clear an event that arrived in between.

@@ -249,8 +249,10 @@ bit of 0. 2'b00 and 2'b11 are invalid.
 Block lock
    ``sh_lock`` rises after 64 consecutive valid headers. While locked, the
    receiver counts invalid headers in windows of 64 blocks and drops lock
-   when a window reaches 16. Each invalid header while locked is a
-   sync-header error event.
+   when a window reaches 16. The windows are consecutive groups of 64
+   blocks, the first starting with the block after the one that raised
+   ``sh_lock``. Each invalid header while locked is a sync-header error
+   event.
 
 Descrambler
    The payload is scrambled by the self-synchronous polynomial
@@ -289,12 +291,14 @@ Sync word
    The pattern 0, 0, 0, 0, 1 at positions 27 to 31 occurs nowhere else.
 
 Multiblock lock
-   Once ``sh_lock`` is high, the receiver searches the sync bits for the
-   end-of-multiblock pattern. ``mb_lock`` rises when the pattern is seen
-   twice 32 blocks apart, and the block after the second one starts a
-   multiblock. While locked, a missing pattern where one is due drops
+   Once ``sh_lock`` is high, the receiver searches the sync bits from the
+   block after the one that raised ``sh_lock`` for the end-of-multiblock
+   pattern. ``mb_lock`` rises when the pattern is seen twice 32 blocks
+   apart, and the block after the second one starts a multiblock. While
+   locked, a missing pattern where one is due drops
    ``mb_lock`` (a multiblock-lock-lost event) and the search starts again.
-   Losing ``sh_lock`` also drops ``mb_lock``.
+   Losing ``sh_lock`` also drops ``mb_lock``, which is a
+   multiblock-lock-lost event too. An rx reset is not.
 
 CRC-12
    The polynomial is x^12 + x^11 + x^3 + x^2 + x + 1. The CRC of a
