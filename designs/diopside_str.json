@@ -165,7 +165,8 @@
       "+test=reset_axi",
       "+test=link_errors",
       "+test=buffer",
-      "+test=axi"
+      "+test=axi",
+      "+test=release_sysref"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,8 @@ module diopside_str_tb;
   logic [31:0] loop_off_block [0:15];
   bit enable_first [LANES];
   int sysref_phase;
+  int sysref_period = MULTIBLOCK_CYCLES;
+  real sysref_rise_time;
   bit sysref_on;
   int sysref_rises;
   int core_low_cycles;
@@ -216,8 +218,13 @@ module diopside_str_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    sysref <= sysref_on && (cycle + MULTIBLOCK_CYCLES - sysref_phase) % MULTIBLOCK_CYCLES < 4;
-    sysref_rises += sysref_on && (cycle + MULTIBLOCK_CYCLES - sysref_phase) % MULTIBLOCK_CYCLES == 0;
+    sysref <= sysref_on && (cycle + sysref_period - sysref_phase) % sysref_period < 4;
+    sysref_rises += sysref_on && (cycle + sysref_period - sysref_phase) % sysref_period == 0;
+  end
+
+  // edges at the pins, for latencies counted from them
+  always @(posedge sysref) begin
+    sysref_rise_time = $realtime;
   end
 
   // outputs held while the core is in reset
@@ -440,6 +447,7 @@ module diopside_str_tb;
       "buffer": use_lanes(8'hE0);
       "reset_axi": use_lanes(8'h81);
       "axi": use_lanes(8'h25);
+      "release_sysref": use_lanes(8'h81);
       default: use_lanes(8'hFF);
     endcase
     enable_first[5] = test == "timing";
@@ -622,8 +630,8 @@ module diopside_str_tb;
   function automatic longint next_sysref_cycle(longint after);
     int phase;
 
-    phase = int'(after % MULTIBLOCK_CYCLES);
-    return after + longint'((sysref_phase - phase + MULTIBLOCK_CYCLES) % MULTIBLOCK_CYCLES);
+    phase = int'(after % sysref_period);
+    return after + longint'((sysref_phase - phase + sysref_period) % sysref_period);
   endfunction
 
   function automatic real cycle_time(longint target);
@@ -2603,6 +2611,88 @@ module diopside_str_tb;
     check_coefficient_update(0);
   endtask
 
+  // Core resets that end a few cycles after a SYSREF edge, with SYSREF every
+  // four multiblocks, so that the count restarted by the reset reaches its
+  // release points well before the next edge phases it. The carriers must
+  // come back at the latency they had before, and a lane reset alone two
+  // SYSREF edges later must rejoin at that latency too.
+  task automatic run_release_sysref();
+    int offsets [3] = '{7, 13, 19};
+    int rises;
+    int lane;
+    int target [LANES];
+
+    wait_all_started(1, "release_sysref start");
+    check_common_start("release_sysref start");
+    baseline_latency = latency(first_used());
+    sysref_period = 4 * MULTIBLOCK_CYCLES;
+
+    foreach (offsets[i]) begin
+      string what;
+
+      what = $sformatf("release_sysref reset ending %0d cycles after SYSREF", offsets[i]);
+      core_reset_after_sysref(offsets[i]);
+      rises = sysref_rises;
+      program_lanes();
+      wait_all_started(i + 2, what);
+      check_common_start(what);
+      for (int n = 0; n < LANES; n++) begin
+        check_latency(n, what);
+      end
+      allow_all_restarts(1'b0);
+    end
+
+    while (sysref_rises < rises + 2) begin
+      @(posedge core_clk);
+    end
+    lane = LANES - 1;
+    allow_restart[lane] = 1'b1;
+    rewind(lane, ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK);
+    rx_rst_n[lane] = 1'b0;
+    wait_ns(20.0 * period_ns);
+    rx_rst_n[lane] = 1'b1;
+    foreach (target[n]) begin
+      target[n] = n == lane ? starts[n] + 1 : 0;
+    end
+    wait_starts(target, "release_sysref rejoin");
+    check_latency(lane, "release_sysref rejoin after an rx reset");
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_used[n] && n != lane && release_m[n] >= 0 && release_m[lane] >= 0 && latency(n) != latency(lane)) begin
+        error($sformatf("release_sysref: carrier %0d rejoins %0d cycles after the boundary of its multiblock, carrier %0d runs %0d cycles after its own",
+                        lane, latency(lane), n, latency(n)));
+      end
+    end
+    note($sformatf("release_sysref: carrier %0d rejoined %0d cycles after the boundary of multiblock %0d, first start %0d",
+                   lane, latency(lane), release_m[lane], baseline_latency));
+    allow_restart[lane] = 1'b0;
+  endtask
+
+  // core_rst_n low for 30 cycles, rising d cycles after a SYSREF edge at the
+  // pin. The streams are rewound at the last multiblock start before the
+  // reset that is still ahead, so that the lanes release inside the case.
+  task automatic core_reset_after_sysref(int d);
+    longint sysref_edge;
+    longint boundary;
+    real reset_start;
+
+    allow_all_restarts(1'b1);
+    sysref_edge = next_sysref_cycle(cycle + 300);
+    reset_start = cycle_time(sysref_edge + d - 30) + 0.3 * period_ns;
+    boundary = longint'($floor((reset_start - used_skew(1'b1) - 10.0 * period_ns) / slot_ns())) / BLOCKS_PER_MULTIBLOCK
+               * BLOCKS_PER_MULTIBLOCK;
+    if (boundary <= latest_slot() + 2) begin
+      boundary += BLOCKS_PER_MULTIBLOCK;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      rewind(n, boundary);
+    end
+    wait_ns(reset_start - $realtime);
+    core_rst_n = 1'b0;
+    wait_ns(30.0 * period_ns);
+    core_rst_n = 1'b1;
+    note($sformatf("release_sysref: core_rst_n rises %0.1f cycles after the SYSREF edge", ($realtime - sysref_rise_time) / period_ns));
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -2625,6 +2715,7 @@ module diopside_str_tb;
       "align": bring_up(100.0, 3, 8'hFF, 5);
       "buffer": bring_up(100.0);
       "timing": bring_up(60.0, 1, 8'h80);
+      "release_sysref": bring_up(50.0);
       default: bring_up(60.0);
     endcase
     if (test != "align") begin
@@ -2643,6 +2734,7 @@ module diopside_str_tb;
       "link_errors": run_link_errors();
       "buffer": run_buffer();
       "axi": run_axi();
+      "release_sysref": run_release_sysref();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish_run();

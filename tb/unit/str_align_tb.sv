@@ -149,12 +149,16 @@ module str_align_tb;
     check(pulses[1] == 1 && (pulse_cycle[1] - (sysref_cycle + 2 + 192 + 1)) % 256 == 0, "new release count not used");
     release_count = 8'h40;
 
-    // core reset starts over: a disabled lane is left out, and joins once enabled
+    // core reset starts over: nothing is released until SYSREF has phased the
+    // count again, a disabled lane is left out, and joins once enabled
     clear_log();
     lane_enable = 8'hef;
     lane_ready = 8'hef;
     reset_block();
     check(sysref_seen === 1'b0, "sysref_seen kept through reset");
+    step(600);
+    for (int n = 0; n < 8; n++) check(pulses[n] == 0, "released after a core reset before SYSREF");
+    sysref_pulse();
     step(600);
     for (int n = 0; n < 8; n++) begin
       if (n == 4) check(pulses[n] == 0, "disabled lane released");
@@ -172,6 +176,7 @@ module str_align_tb;
     clear_log();
     lane_enable = 8'h00;
     reset_block();
+    sysref_pulse();
     step(600);
     for (int n = 0; n < 8; n++) check(pulses[n] == 0, "release with no lane enabled");
     lane_enable = 8'h0c;
