@@ -166,7 +166,8 @@
       "+test=link_errors",
       "+test=buffer",
       "+test=axi",
-      "+test=release_sysref"
+      "+test=release_sysref",
+      "+test=release_window"
     ]
   },
   "spec": "doc/specification.rst",

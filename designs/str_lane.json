@@ -87,7 +87,8 @@
       "+test=link_errors",
       "+test=buffer",
       "+test=axi",
-      "+test=release_sysref"
+      "+test=release_sysref",
+      "+test=release_window"
     ]
   },
   "spec": "doc/specification.rst",

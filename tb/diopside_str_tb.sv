@@ -185,6 +185,7 @@ module diopside_str_tb;
   int sysref_phase;
   int sysref_period = MULTIBLOCK_CYCLES;
   real sysref_rise_time;
+  real valid_rise_time [LANES];
   bit sysref_on;
   int sysref_rises;
   int core_low_cycles;
@@ -225,6 +226,12 @@ module diopside_str_tb;
   // edges at the pins, for latencies counted from them
   always @(posedge sysref) begin
     sysref_rise_time = $realtime;
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : gen_valid_rise
+    always @(posedge car_valid[n]) begin
+      valid_rise_time[n] = $realtime;
+    end
   end
 
   // outputs held while the core is in reset
@@ -2693,6 +2700,266 @@ module diopside_str_tb;
     note($sformatf("release_sysref: core_rst_n rises %0.1f cycles after the SYSREF edge", ($realtime - sysref_rise_time) / period_ns));
   endtask
 
+  // Release window. The lanes' multiblock starts reach their pins spread over
+  // exactly WINDOW_SPREAD, the skew of the specification's window and one
+  // rx_clk period of phase, and SYSREF marks the transmit boundaries, so a
+  // count puts the release point a fixed time after the earliest lane's start.
+  // While the coefficients are written, each count is probed through
+  // ALIGN_STATUS after a core reset, coarsely and then one count at a time at
+  // both edges. The edge counts are then released for real, after a core
+  // reset with every rx reset and new lane delays, and every carrier must
+  // start on one cycle from one multiblock start. A count that fails this is
+  // an error, and the next count inward is tried.
+  localparam real WINDOW_SPREAD = 108.0;
+  localparam int WINDOW_FIRST = 100;
+  localparam int WINDOW_LAST = 228;
+  localparam int WINDOW_NEEDED = 16;
+  localparam real RELOCK_NS = 1200.0;
+
+  function automatic void spread_skews();
+    int order [$];
+
+    for (int n = 0; n < LANES; n++) begin
+      order.push_back(n);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      if (i == 0) begin
+        skew_target[order[i]] = SKEW_BASE;
+      end else if (i == 1) begin
+        skew_target[order[i]] = SKEW_BASE + WINDOW_SPREAD;
+      end else begin
+        skew_target[order[i]] = SKEW_BASE + WINDOW_SPREAD * real'($urandom_range(1, 999)) / 1000.0;
+      end
+      skew_step[order[i]] = 4.0;
+    end
+  endfunction
+
+  // first multiblock boundary whose earliest start reaches its pin after a time
+  function automatic longint boundary_after(real earliest);
+    longint slot;
+
+    slot = longint'($ceil((earliest - SKEW_BASE) / slot_ns()));
+    return (slot + BLOCKS_PER_MULTIBLOCK - 1) / BLOCKS_PER_MULTIBLOCK * BLOCKS_PER_MULTIBLOCK;
+  endfunction
+
+  // the rx_clk edge that takes the earliest lane's multiblock start
+  function automatic real start_at_pin(longint boundary);
+    return real'(boundary) * slot_ns() + SKEW_BASE;
+  endfunction
+
+  function automatic real sysref_at_pin(longint boundary);
+    return cycle_time(boundary * 8);
+  endfunction
+
+  function automatic real window_latency(int count);
+    return (sysref_at_pin(0) + real'(count) * period_ns - start_at_pin(0)) / period_ns;
+  endfunction
+
+  task automatic window_probe(int count, output logic [7:0] released);
+    longint boundary;
+    real start;
+    logic [31:0] status;
+
+    boundary = boundary_after($realtime + 160.0 * period_ns);
+    start = start_at_pin(boundary);
+    reg_write(REG_RELEASE_COUNT, 32'(count));
+    write_pending_until(start - 140.0 * period_ns);
+    wait_ns(start - 120.0 * period_ns - $realtime);
+    pulse_core_reset(20.0 * period_ns);
+    write_pending_until(sysref_at_pin(boundary) + real'(count + 40) * period_ns);
+    reg_read(REG_ALIGN_STATUS, status);
+    released = status[15:8];
+
+    // ALIGN_STATUS may show a lane that took the release after its
+    // lane_ready fell as released only from the next release point, so a
+    // partial reading is taken again there. The trials below judge the
+    // carriers themselves.
+    if (released != 8'h00 && released != 8'hFF) begin
+      write_pending_until(sysref_at_pin(boundary) + real'(count + MULTIBLOCK_CYCLES + 40) * period_ns);
+      reg_read(REG_ALIGN_STATUS, status);
+      note($sformatf("release_window: RELEASE_COUNT %0d: ALIGN_STATUS shows lanes %08b released after the release point and %08b a multiblock later",
+                     count, released, status[15:8]));
+      released = status[15:8];
+      if (released != 8'hFF) begin
+        error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) released lanes %08b apart from the others", count,
+                        window_latency(count), released));
+      end
+    end
+  endtask
+
+  task automatic window_trial(int count, output bit released, output bit good);
+    longint boundary;
+    real point;
+    real limit;
+    int starts_before [LANES];
+    int errors_before;
+    int first;
+    bit done;
+    logic [7:0] started;
+
+    allow_all_restarts(1'b1);
+    spread_skews();
+    reg_write(REG_RELEASE_COUNT, 32'(count));
+    foreach (starts_before[n]) begin
+      starts_before[n] = starts[n];
+    end
+    errors_before = errors;
+    core_rst_n = 1'b0;
+    foreach (rx_rst_n[n]) begin
+      rx_rst_n[n] = 1'b0;
+    end
+    wait_ns(skew_settle_ns() > 30.0 * period_ns ? skew_settle_ns() : 30.0 * period_ns);
+    checking = 1'b1;
+    foreach (rx_rst_n[n]) begin
+      rx_rst_n[n] = 1'b1;
+    end
+    boundary = boundary_after($realtime + RELOCK_NS * period_ns);
+    for (int n = 0; n < LANES; n++) begin
+      rewind(n, boundary - BLOCKS_PER_MULTIBLOCK);
+    end
+    wait_ns(start_at_pin(boundary) - 100.0 * period_ns - $realtime);
+    core_rst_n = 1'b1;
+    program_lanes();
+
+    // the lanes may release at a later multiblock, if one relocked late
+    point = sysref_at_pin(boundary) + real'(count) * period_ns;
+    limit = point + real'(2 * MULTIBLOCK_CYCLES + RELEASE_TO_OUTPUT + 200) * period_ns;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int n = 0; n < LANES; n++) begin
+        started[n] = starts[n] > starts_before[n];
+        if (!started[n] || bursts[n] < 1 || release_m[n] < 0 && !lost[n] && burst_first[n] + 100 > cycle) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && $realtime < limit);
+
+    released = started != 8'h00;
+    good = 1'b0;
+    if (!released) begin
+      note($sformatf("release_window: RELEASE_COUNT %0d released no carrier after the rx resets", count));
+      return;
+    end
+    if (started != 8'hFF) begin
+      error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) started carriers %08b apart from the others", count,
+                      window_latency(count), started));
+      return;
+    end
+    good = errors == errors_before;
+    first = release_m[0];
+    for (int n = 0; n < LANES; n++) begin
+      if (release_m[n] < 0 || release_m[n] != first || first_cycle[n] != first_cycle[0]) begin
+        good = 1'b0;
+      end
+    end
+    if (!good) begin
+      string lanes;
+
+      lanes = "";
+      for (int n = 0; n < LANES; n++) begin
+        lanes = {lanes, $sformatf(" %0d:%0d@%0d(%0.0f ns)", n, release_m[n], first_cycle[n], skew_target[n])};
+      end
+      error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) does not start every carrier from one multiblock start on one cycle; lane:multiblock@cycle(skew), -1 where no multiblock start matches:%s",
+                      count, window_latency(count), lanes));
+    end
+  endtask
+
+  task automatic run_release_window();
+    logic [7:0] released;
+    int first;
+    int last;
+    int low;
+    int high;
+    int good_low;
+    int good_high;
+    bit trial_released;
+    bit good;
+    longint boundary;
+
+    // coefficients are written in the waits of the probes
+    sysref_phase = 0;
+    spread_skews();
+    set_lane_enable(8'h00);
+    sysref_on = 1'b1;
+    queue_coefficients();
+    wait_locked();
+    set_lane_enable(8'hFF);
+
+    first = -1;
+    last = -1;
+    for (int count = WINDOW_FIRST; count <= WINDOW_LAST; count += 8) begin
+      window_probe(count, released);
+      if (released == 8'hFF) begin
+        if (last >= 0 && last != count - 8) begin
+          error($sformatf("release_window: the counts that release all lanes are not one range, %0d releases and %0d does not",
+                          count, count - 8));
+        end
+        if (first < 0) begin
+          first = count;
+        end
+        last = count;
+      end
+    end
+    if (first < 0) begin
+      error($sformatf("release_window: no count from %0d to %0d releases every lane", WINDOW_FIRST, WINDOW_LAST));
+      return;
+    end
+    low = first;
+    for (int count = first - 1; count > first - 8; count--) begin
+      window_probe(count, released);
+      if (released != 8'hFF) begin
+        break;
+      end
+      low = count;
+    end
+    high = last;
+    for (int count = last + 1; count < last + 8; count++) begin
+      window_probe(count, released);
+      if (released != 8'hFF) begin
+        break;
+      end
+      high = count;
+    end
+    note($sformatf("release_window: ALIGN_STATUS shows every lane released at counts %0d to %0d", low, high));
+
+    write_pending();
+    good_low = -1;
+    for (int count = low; count <= high && good_low < 0; count++) begin
+      window_trial(count, trial_released, good);
+      if (good) begin
+        good_low = count;
+      end
+    end
+    good_high = -1;
+    for (int count = high; count >= good_low && good_low >= 0 && good_high < 0; count--) begin
+      window_trial(count, trial_released, good);
+      if (good) begin
+        good_high = count;
+      end
+    end
+    if (good_high < 0) begin
+      error($sformatf("release_window: no count from %0d to %0d starts every carrier from one multiblock start", low, high));
+      return;
+    end
+
+    // latencies of the last good release, from the SYSREF edge of its multiblock
+    boundary = lane_origin[0] + longint'(release_m[0]) * BLOCKS_PER_MULTIBLOCK;
+    for (int n = 0; n < LANES; n++) begin
+      note($sformatf("release_window: RELEASE_COUNT %0d, carrier %0d: first car_valid %0.0f cycles after the SYSREF edge at its pin",
+                     good_high, n, (valid_rise_time[n] - sysref_at_pin(boundary)) / period_ns));
+    end
+    note($sformatf("release_window: %0d counts release every lane from one multiblock start, RELEASE_COUNT %0d to %0d; release point (SYSREF edge at its pin plus RELEASE_COUNT) %0.1f to %0.1f cycles after the earliest lane's multiblock start at its rx_clk edge, lanes spread over %0.0f ns",
+                   good_high - good_low + 1, good_low, good_high, window_latency(good_low), window_latency(good_high),
+                   WINDOW_SPREAD));
+    if (good_high - good_low + 1 < WINDOW_NEEDED) begin
+      error($sformatf("release_window: only %0d counts (%0d to %0d, %0.1f to %0.1f cycles after the earliest multiblock start) release every lane from one multiblock start with %0.0f ns of spread, at least %0d needed",
+                      good_high - good_low + 1, good_low, good_high, window_latency(good_low), window_latency(good_high),
+                      WINDOW_SPREAD, WINDOW_NEEDED));
+    end
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -2716,9 +2983,10 @@ module diopside_str_tb;
       "buffer": bring_up(100.0);
       "timing": bring_up(60.0, 1, 8'h80);
       "release_sysref": bring_up(50.0);
+      "release_window": ;
       default: bring_up(60.0);
     endcase
-    if (test != "align") begin
+    if (test != "align" && test != "release_window") begin
       program_after_rewind();
       finish_coefficients();
     end
@@ -2735,6 +3003,7 @@ module diopside_str_tb;
       "buffer": run_buffer();
       "axi": run_axi();
       "release_sysref": run_release_sysref();
+      "release_window": run_release_window();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish_run();
