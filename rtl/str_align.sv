@@ -18,6 +18,8 @@ module str_align (
   logic       all_ready;
   logic       common_done_q;
   logic [7:0] release_next;
+  logic [7:0] settle_q;
+  logic       settling;
 
   // sysref input register
   // no reset, so a level held high through reset is not taken for an edge
@@ -62,17 +64,24 @@ module str_align (
     end
   end
 
+  // a lane may take its release after its lane_ready has fallen, and its
+  // lane_ready comes back from the running lane eight cycles after the
+  // release point, so a fall in that time does not clear released
+  assign settling = |settle_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       common_done_q <= 1'b0;
       release_pulse <= '0;
       released <= '0;
+      settle_q <= '0;
     end else begin
       if (release_point && all_ready) begin
         common_done_q <= 1'b1;
       end
       release_pulse <= release_next;
-      released <= lane_ready & (released | release_next);
+      released <= (lane_ready | {8{settling}}) & (released | release_next);
+      settle_q <= {settle_q[6:0], |release_next};
     end
   end
 
