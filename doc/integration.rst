@@ -340,7 +340,10 @@ start-up from power on runs in this order:
      - Load each lane's coefficients and registers, write
        ``LANE_ENABLE`` with the lanes whose PHY is up and
        ``RELEASE_COUNT``, and pulse ``sysref``. ``ALIGN_STATUS`` shows
-       when every enabled lane is ready and released.
+       when every enabled lane is ready and released. No lane is
+       released after a core reset until a ``sysref`` edge has been
+       seen, so software pulses ``sysref`` after every core reset unless
+       SYSREF is periodic.
 
 A reset of one domain alone does the following. The full lists of what
 is cleared and kept are in Diopside-STR interface, section "Reset of each
@@ -355,8 +358,10 @@ domain alone".
      - stops every carrier (``carN_valid`` low), clears the alignment
        and every lane's core side and, through the buffers' handshake,
        their write sides. Coefficients, global registers and the AXI
-       slave are kept. No lane is released again until every enabled
-       lane is ready, and then all are released on one core cycle.
+       slave are kept. No lane is released again until a ``sysref``
+       edge has been seen and every enabled lane is ready, and then all
+       are released on one core cycle at the release point that SYSREF
+       sets.
    * - ``rxN_rst_n``
      - clears lane N's receiver and buffer and restarts its core side,
        keeping its registers and coefficients. Lane N rejoins at the first

@@ -34,7 +34,8 @@ All ports are on the south edge. N is the lane number, 0 to 7.
      - in
      - 1
      - core_clk
-     - SYSREF. A rising edge sets the phase of the local multiblock clock
+     - SYSREF. A rising edge sets the phase of the local multiblock clock.
+       After a core reset no lane is released until an edge has been seen
    * - ``ctl_phase``
      - out
      - 1
@@ -225,7 +226,10 @@ open.
      - out
      - 1
      - core_clk
-     - the buffer holds the first entry of a multiblock
+     - the buffer holds the first entry of a multiblock. A ``release``
+       that arrives while it is high, or up to four core cycles after it
+       falls, starts the lane on that entry. One that arrives seven or
+       more cycles after it falls is ignored
    * - ``cfg_valid``
      - in
      - 1
@@ -412,7 +416,8 @@ the configuration bus.
      - RO
      - 0
      - bits 7:0 lane_ready of each lane, bits 15:8 lane released and reading,
-       bit 16 SYSREF seen since the last core reset (kept by ``s_axi_aresetn``)
+       bit 16 SYSREF seen since the last core reset (kept by ``s_axi_aresetn``).
+       No lane is released while bit 16 is 0
    * - 0x010
      - ``IRQ_STATUS``
      - RO
@@ -574,17 +579,31 @@ single pulse or periodic with a period that is a multiple of 256 core
 cycles. Once lanes run, an edge off the local multiblock boundary is not
 allowed: it moves every later release point.
 
-After a core reset, no lane is released until every enabled lane shows
-``lane_ready``. All enabled lanes are then released on the same core
-cycle. Before its release each buffer keeps its read pointer on the
-newest multiblock-start entry that it holds and overwrites older entries
-without raising overflow, so every lane starts reading at the first entry
-of one and the same multiblock when the lane skew is inside the release
-window. Once the common release has happened, a lane that was reset alone
-is released at the first release point after it shows ``lane_ready``,
-without disturbing the others. A lane that is enabled later is treated
-the same way. With no lane enabled the common release has not happened,
-and the lanes enabled later are released together.
+After a core reset, no lane is released until a SYSREF edge has been
+seen and every enabled lane shows ``lane_ready``. All enabled lanes are
+then released on the same core cycle. Software therefore pulses
+``sysref`` after every core reset unless SYSREF is periodic. Before its
+release each buffer keeps its read pointer on the newest
+multiblock-start entry that it holds and overwrites older entries
+without raising overflow, so every lane starts reading at the first
+entry of one and the same multiblock when the lane skew is inside the
+release window. Once the common release has happened, a lane that was
+reset alone is released at the first release point after it shows
+``lane_ready``, without disturbing the others. A lane that is enabled
+later is treated the same way. With no lane enabled the common release
+has not happened, and the lanes enabled later are released together.
+
+A SYSREF edge that is high at the ``sysref`` pin on core edge s gives
+release points on core edge s + 3 + ``RELEASE_COUNT`` and every 256
+cycles after it. A lane's multiblock start that reaches its ``rxN_data``
+pin on core edge p is taken by the release points from p + 24 to
+p + 8 x (``EB_DEPTH`` - 3) + 23 (p + 159), within one cycle for the
+rx_clk phase. ``RELEASE_COUNT`` must therefore place the release point
+from 24 core cycles after the latest lane's multiblock start to 159
+after the earliest, which leaves 28 settings at 108 ns of lane skew
+and phase. A release point reaches the partitions' ``release`` ports 3
+core cycles later, and the lanes' first carrier samples are on
+``carN_valid`` 1,286 core cycles after the release point.
 
 After its release a lane reads one entry every eight core cycles. It
 flags underflow when the entry it is due to read has not arrived and
@@ -687,6 +706,9 @@ release logic and at the ``irq`` output.
      - a write, and a loop update or the start of a block
      - The order is free. The Gardner loop uses the old value on the edge
        that ends the write cycle and the new value on every later edge.
+       A loop update takes ``loop_enable`` once, at its first step, and
+       runs whole, so a ``LANE_CTRL`` write that the lane takes during
+       an update acts after it.
        Which block first uses the new value depends on the cycle in which
        the write reaches the lane.
    * - any lane register or coefficient

@@ -417,10 +417,12 @@ Gardner loop
    A slip is taken at the update that applies its -8192 p. Only then is
    it an event, and only then does it count in ``SLIP_COUNT``.
 
-   A block takes tau when its inverse pass begins, and an update runs
-   only if ``loop_enable`` is 1 when it comes. While ``loop_enable`` is
-   0, tau is ``TAU_INIT``, integ is 0 and nothing is pending. Clearing
-   ``loop_enable`` therefore discards the loop state at once. A slip
+   A block takes tau when its inverse pass begins. An update takes
+   ``loop_enable`` once, at its first step, and runs whole if it is 1
+   then. A clear that arrives during an update acts after it. While
+   ``loop_enable`` is 0, tau is ``TAU_INIT``, integ is 0 and nothing is
+   pending. Clearing ``loop_enable`` therefore discards the loop state
+   at once, or after the update under way. A slip
    that is pending at that moment keeps the moved read of its block, but
    its -8192 p is never applied, it is not counted and it raises no
    event. Every block whose inverse pass begins after the clear uses
@@ -665,6 +667,10 @@ code, which keeps a one-bit step at the wrap.
      - 32
      - 5
      - 0 to 31
+   * - 20
+     - 40
+     - 6
+     - 12 to 51
    * - 24
      - 48
      - 6
@@ -679,13 +685,26 @@ cycle.
 
 The top counts a local multiblock of 256 core cycles (32 blocks of 8 ns)
 phased by SYSREF, and a release can happen once in each, ``RELEASE_COUNT``
-cycles after the boundary. The release must find the latest lane's first
-entry already across the synchronizer, and the earliest lane must not yet
-have written past the end of its buffer. With lane skew up to 100 ns, one
-rx_clk period of phase and about 4 ns of synchronizer latency (three
-stages and the read decision), the window for a fixed release time is::
+cycles after the boundary. The count runs from the end of a core reset,
+so no release point is taken after a core reset until a SYSREF edge has
+been seen.
 
-   window = 8 x EB_DEPTH ns - 100 ns - 8 ns - 4 ns
+A buffer raises ``lane_ready`` once it holds a multiblock start, and the
+entry must still be there when a release decided on ``lane_ready``
+arrives. ``lane_ready`` and the release take seven core cycles between
+them to the top and back, the pointer synchronizer lags the writer by up
+to five core cycles, and the first entry is captured two cycles after
+the release arrives. The buffer therefore drops ``lane_ready`` once the
+writer is three entries from rewriting the held start, still takes a
+release during the next entry, and refuses one from two entries before
+the rewrite, so the capture is at least 8 ns clear of it. A multiblock
+start that reaches ``rxN_data`` in core cycle p is written at about
+p + 14 and can be taken by the release points from p + 24 to
+p + 8 x (``EB_DEPTH`` - 3) + 23, within one cycle for the rx_clk phase.
+With lane skew up to 100 ns and one rx_clk period of phase, the window
+for a fixed release time is::
+
+   window = 8 x (EB_DEPTH - 3) ns - 100 ns - 8 ns
 
 .. list-table:: Release window and buffer cost
    :header-rows: 1
@@ -696,43 +715,52 @@ stages and the read decision), the window for a fixed release time is::
      - Buffer cells
      - Partition cells
      - Partition side (um)
-   * - 14
-     - 112
-     - 0
-     - 2,340
-     - 28,740
-     - 89.0
-   * - 15
-     - 120
-     - 8
-     - 2,470
-     - 28,870
-     - 89.2
    * - 16
      - 128
-     - 16
+     - none
      - 2,600
      - 29,000
      - 89.4
+   * - 18
+     - 144
+     - 12
+     - 2,860
+     - 29,260
+     - 89.8
+   * - 19
+     - 152
+     - 20
+     - 2,990
+     - 29,390
+     - 90.0
+   * - 20
+     - 160
+     - 28
+     - 3,120
+     - 29,520
+     - 90.2
    * - 24
      - 192
-     - 80
+     - 60
      - 3,640
      - 30,040
      - 91.0
 
 The buffer cells assume about 130 cells an entry and 520 for the pointers,
-synchronizers and control. ``EB_DEPTH`` is 16. It is not set below 16,
-although 14 to 24 is accepted, because 15 entries leave only 8 ns of
-window and 14 leave none. ``RELEASE_COUNT`` must place the release
-between 112 ns and 8 x ``EB_DEPTH`` ns after the earliest moment at which
-any lane's multiblock start can reach its buffer, that is between 112 and
-128 ns at 16 entries.
+synchronizers and control. ``EB_DEPTH`` is 20. It is not set below 19,
+although 14 to 24 is accepted, because 18 entries leave only 12 ns of
+window and 17 leave 4 ns. ``RELEASE_COUNT`` must place the release point
+from 24 core cycles after the latest lane's multiblock start can reach its
+``rxN_data`` pin to 8 x (``EB_DEPTH`` - 3) + 23 core cycles after the
+earliest can, that is from 132 to 159 core cycles after the earliest
+at 20 entries and 108 ns of skew and phase. The latencies from the
+``sysref`` pin are in Diopside-STR interface, section "Lane alignment and
+release".
 
 A lane that became ready just after a release point would start one
 multiblock, 256 cycles, after a lane that was ready just before it. After a
-core reset the top therefore releases no lane until every enabled lane is
-ready and then releases them together, while each buffer keeps its read
+core reset the top therefore releases no lane until SYSREF has phased the
+count and every enabled lane is ready, and then releases them together, while each buffer keeps its read
 pointer on the newest multiblock start that it holds. Once that common
 release has happened, a lane that was reset alone rejoins at the first
 release point after it is ready, at the same multiblock phase as the
