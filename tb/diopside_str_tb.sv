@@ -2709,12 +2709,18 @@ module diopside_str_tb;
   // both edges. The edge counts are then released for real, after a core
   // reset with every rx reset and new lane delays, and every carrier must
   // start on one cycle from one multiblock start. A count that fails this is
-  // an error, and the next count inward is tried.
+  // an error, and the next count inward is tried. After each common release,
+  // of a probe or a trial, ALIGN_STATUS must show every lane that runs.
   localparam real WINDOW_SPREAD = 108.0;
   localparam int WINDOW_FIRST = 100;
   localparam int WINDOW_LAST = 228;
   localparam int WINDOW_NEEDED = 16;
   localparam real RELOCK_NS = 1200.0;
+
+  // a read can wait for a lane write in flight (up to 21 cycles) and takes up
+  // to 18 itself, so only an answer more than 39 cycles after a release point
+  // is sure to have been asked for after it
+  localparam int STATUS_BOUND = 40;
 
   function automatic void spread_skews();
     int order [$];
@@ -2759,32 +2765,27 @@ module diopside_str_tb;
   task automatic window_probe(int count, output logic [7:0] released);
     longint boundary;
     real start;
+    real point;
     logic [31:0] status;
 
     boundary = boundary_after($realtime + 160.0 * period_ns);
     start = start_at_pin(boundary);
+    point = sysref_at_pin(boundary) + real'(count) * period_ns;
     reg_write(REG_RELEASE_COUNT, 32'(count));
     write_pending_until(start - 140.0 * period_ns);
     wait_ns(start - 120.0 * period_ns - $realtime);
     pulse_core_reset(20.0 * period_ns);
-    write_pending_until(sysref_at_pin(boundary) + real'(count + 40) * period_ns);
+    write_pending_until(point + real'(STATUS_BOUND) * period_ns);
     reg_read(REG_ALIGN_STATUS, status);
     released = status[15:8];
 
-    // ALIGN_STATUS may show a lane that took the release after its
-    // lane_ready fell as released only from the next release point, so a
-    // partial reading is taken again there. The trials below judge the
-    // carriers themselves.
-    if (released != 8'h00 && released != 8'hFF) begin
-      write_pending_until(sysref_at_pin(boundary) + real'(count + MULTIBLOCK_CYCLES + 40) * period_ns);
-      reg_read(REG_ALIGN_STATUS, status);
-      note($sformatf("release_window: RELEASE_COUNT %0d: ALIGN_STATUS shows lanes %08b released after the release point and %08b a multiblock later",
-                     count, released, status[15:8]));
-      released = status[15:8];
-      if (released != 8'hFF) begin
-        error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) released lanes %08b apart from the others", count,
-                        window_latency(count), released));
-      end
+    // any lane shown means that the common release took place, and it starts
+    // every enabled lane, so the count is taken as releasing and a lane
+    // missing here is an error
+    if (released != 8'h00 && released != lanes_enabled) begin
+      error($sformatf("release_window: probe at RELEASE_COUNT %0d (%0.1f cycles): ALIGN_STATUS read %0.1f cycles after the common release shows lanes %08b released, and lanes %08b are missing",
+                      count, window_latency(count), ($realtime - point) / period_ns, released, lanes_enabled & ~released));
+      released = lanes_enabled;
     end
   endtask
 
@@ -2797,6 +2798,10 @@ module diopside_str_tb;
     int first;
     bit done;
     logic [7:0] started;
+    logic [7:0] shown;
+    logic [7:0] readings [$];
+    real read_after [$];
+    logic [31:0] status;
 
     allow_all_restarts(1'b1);
     spread_skews();
@@ -2820,21 +2825,34 @@ module diopside_str_tb;
     end
     wait_ns(start_at_pin(boundary) - 100.0 * period_ns - $realtime);
     core_rst_n = 1'b1;
-    program_lanes();
 
-    // the lanes may release at a later multiblock, if one relocked late
+    // the lanes may release at a later multiblock, if one relocked late, so
+    // ALIGN_STATUS is read after each release point until it shows a lane
     point = sysref_at_pin(boundary) + real'(count) * period_ns;
     limit = point + real'(2 * MULTIBLOCK_CYCLES + RELEASE_TO_OUTPUT + 200) * period_ns;
-    do begin
-      @(posedge core_clk);
-      done = 1'b1;
-      for (int n = 0; n < LANES; n++) begin
-        started[n] = starts[n] > starts_before[n];
-        if (!started[n] || bursts[n] < 1 || release_m[n] < 0 && !lost[n] && burst_first[n] + 100 > cycle) begin
-          done = 1'b0;
-        end
+    shown = 8'h00;
+    fork
+      begin
+        program_lanes();
+        do begin
+          @(posedge core_clk);
+          done = 1'b1;
+          for (int n = 0; n < LANES; n++) begin
+            started[n] = starts[n] > starts_before[n];
+            if (!started[n] || bursts[n] < 1 || release_m[n] < 0 && !lost[n] && burst_first[n] + 100 > cycle) begin
+              done = 1'b0;
+            end
+          end
+        end while (!done && $realtime < limit);
       end
-    end while (!done && $realtime < limit);
+      for (int k = 0; k <= 2 && shown == 8'h00; k++) begin
+        wait_ns(point + real'(k * MULTIBLOCK_CYCLES + STATUS_BOUND) * period_ns - $realtime);
+        reg_read(REG_ALIGN_STATUS, status);
+        shown = status[15:8];
+        readings.push_back(shown);
+        read_after.push_back(($realtime - point) / period_ns - real'(k * MULTIBLOCK_CYCLES));
+      end
+    join
 
     released = started != 8'h00;
     good = 1'b0;
@@ -2845,6 +2863,7 @@ module diopside_str_tb;
     if (started != 8'hFF) begin
       error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) started carriers %08b apart from the others", count,
                       window_latency(count), started));
+      check_status_shown(count, point, started, readings, read_after);
       return;
     end
     good = errors == errors_before;
@@ -2864,7 +2883,31 @@ module diopside_str_tb;
       error($sformatf("release_window: RELEASE_COUNT %0d (%0.1f cycles) does not start every carrier from one multiblock start on one cycle; lane:multiblock@cycle(skew), -1 where no multiblock start matches:%s",
                       count, window_latency(count), lanes));
     end
+    check_status_shown(count, point, started, readings, read_after);
   endtask
+
+  // each running carrier's lane in the status read after its own release point
+  function automatic void check_status_shown(int count, real point, logic [7:0] started, logic [7:0] readings [$],
+                                             real read_after [$]);
+    logic [7:0] unshown [$];
+    int k;
+
+    foreach (readings[i]) begin
+      unshown.push_back(8'h00);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      k = int'(((first_time[n] - point) / period_ns - real'(RELEASE_TO_OUTPUT)) / real'(MULTIBLOCK_CYCLES));
+      if (lanes_enabled[n] && started[n] && k >= 0 && k < readings.size() && !readings[k][n]) begin
+        unshown[k][n] = 1'b1;
+      end
+    end
+    foreach (unshown[i]) begin
+      if (unshown[i] != 8'h00) begin
+        error($sformatf("release_window: release at RELEASE_COUNT %0d (%0.1f cycles): ALIGN_STATUS read %0.1f cycles after the release point shows lanes %08b released, and lanes %08b, whose carriers run from it, are missing",
+                        count, window_latency(count), read_after[i], readings[i], unshown[i]));
+      end
+    end
+  endfunction
 
   task automatic run_release_window();
     logic [7:0] released;
@@ -2922,7 +2965,7 @@ module diopside_str_tb;
       end
       high = count;
     end
-    note($sformatf("release_window: ALIGN_STATUS shows every lane released at counts %0d to %0d", low, high));
+    note($sformatf("release_window: the common release takes place at counts %0d to %0d", low, high));
 
     write_pending();
     good_low = -1;
