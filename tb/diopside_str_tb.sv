@@ -1610,13 +1610,18 @@ module diopside_str_tb;
     logic [7:0] released;
     longint observed;
     real cleared;
+    real due;
     int target [LANES];
 
     others = used_mask() & ~(8'h1 << lane);
     ready = '0;
     released = '0;
     observed = 0;
-    cleared = rewound + real'(3 * MULTIBLOCK_CYCLES + release_target - 40) * period_ns;
+    due = rewound + real'(3 * MULTIBLOCK_CYCLES + release_target) * period_ns;
+
+    // clear the bit 64 cycles after the release point before the expected
+    // one, because the last poll and the write after it take up to 70 cycles
+    cleared = due - real'(MULTIBLOCK_CYCLES - 64) * period_ns;
     while ($realtime < cleared) begin
       reg_read(REG_ALIGN_STATUS, status);
       ready |= status[7:0];
@@ -1638,6 +1643,8 @@ module diopside_str_tb;
     end
 
     set_lane_enable(others);
+    note($sformatf("align with lane %0d silent: its bit cleared %0.0f cycles before the release point", lane,
+                   (due - $realtime) / period_ns));
     program_after_rewind();
     finish_coefficients();
 
