@@ -914,6 +914,12 @@ rather than by its contents. At 5 to 1 the 920.16 um row gives a height of
 sizes, and the south band takes the extra height, 34.56 um instead of
 10.80 um.
 
+The four buffer entries of ``EB_DEPTH`` 20 (commit 609590d) raise the
+partition's cell area with scan to 6,335 um2 at synthesis, so its side at
+58% is 108.00 um (11,664 um2) and the block is 937.44 x 187.92 um
+(176,164 um2, 4.99 to 1), inside the limits of 11,800 um2 and
+178,000 um2. The band is then 36.72 um high.
+
 Each macro stands in orientation R0 in a slot of its own beneath the
 partition, with its pin edge facing an 8.64 um fan-out channel on its
 west side, so a slot is 17.28 um wide and the four slots of a lane take
