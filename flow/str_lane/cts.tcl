@@ -9,11 +9,13 @@ delete_clock [get_clocks scan_clk]
 # with the gates on the register tree's leaves a gated flop arrived a gate
 # and a two-level subtree (about 85 ps) after its neighbours, and the tree
 # builder delayed the 3,900 other registers by 110 ps to match. A gate of up
-# to 20 flops is sized to drive them itself, and the gates get a tree of
+# to 12 flops is sized to drive them itself, and the gates get a tree of
 # their own from the pin, three levels where the registers take five. The
 # buffer's entry gates of 49 flops drive one buffer among them each. On
 # their own they gave 126 ps of clock slew at TT, and with the builder's
-# subtree their flops arrived 50 ps after the rest. The rx tree's test
+# subtree their flops arrived 50 ps after the rest. The coefficient words'
+# gates of 16 flops, spread over up to 43 um, gave 65 ps at TT on their
+# own, so they drive a buffer too. The rx tree's test
 # multiplexer gets a buffer of its own at the pin, so that in shift the rx
 # registers do not start a register tree's delay behind the core ones.
 set block [ord::get_db_block]
@@ -31,7 +33,7 @@ foreach inst [$block getInsts] {
   set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
   $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   lappend direct [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
-  if { [llength $loads] <= 20 } {
+  if { [llength $loads] <= 12 } {
     continue
   }
 
