@@ -25,6 +25,13 @@ below come from that ``make signoff``, and the places of pins and macros
 are those of its routed database. Release 1.2 is release 1.1 (commit
 f686f4c) with spare cells at both levels, rebuilt from placement.
 
+The current RTL mends release 1.2's faults in lane alignment and the
+Gardner loop, and its layouts are not yet signed off. The mend moves the
+outlines (partition 108.00 um square, block 937.44 x 187.92 um), the
+scan chain counts and the release latencies (Diopside-STR interface,
+section "Lane alignment and release"). The other figures in these notes
+are those of release 1.2 until the mended design is signed off.
+
 The partition's stage keys are those of release 1.0 (commit ac8e4f3,
 ``runs/clean_build_signoff.rst``), and the block's floorplan differs
 from release 1.0 only in the height at which the 64x64 RAMs stand.

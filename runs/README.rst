@@ -51,3 +51,4 @@ The records:
 - ``spare_report_check.rst``: the spare report on the partition with spares and on bad inputs
 - ``metal_change_trial.rst``: the scripted metal-only change, its patch reader on bad patches, and the trial pair of spare inverters at each level of release 1.2 with its sign-off
 - ``spare_release.rst``: release 1.2 with spares: the first build's trunk miss and its cause (the ECO rerouting the trunk), the declaring make signoff, and the figures against release 1.1
+- ``alignment_mend.rst``: the alignment and loop mend, its tests and the rebuild of both levels

@@ -61,3 +61,6 @@ metal_trial_lane,str_lane,5c27a3d,metal_trial,40.2,,0.7,,0,,,,33.4,metal_change_
 release12_lane,str_lane,6b66d02,6_final,40.2,0.0,0.7,,0,44432,6468,60.6,209,spare_release.rst
 release12_top,diopside_str,6b66d02,eco_vt,34.7,,8.4,0,0,9673,1102,60.8,209,spare_release.rst
 metal_trial_top,diopside_str,6b66d02,metal_trial,35.2,,8.4,,,9673,1102,,74,metal_change_trial.rst
+mend_lane,str_lane,609590d,6_final,62.6,0.0,3.0,,0,45452,6639,59.3,48,alignment_mend.rst
+mend_top_grt,diopside_str,d0af79d,5_1_grt,28.7,,,0,,,,,25,alignment_mend.rst
+mend_top_eco,diopside_str,d0af79d,eco,,,,,104,,,,40,alignment_mend.rst

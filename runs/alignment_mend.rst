@@ -1,0 +1,151 @@
+Alignment and loop mend: both levels rebuilt from the mended RTL
+================================================================
+
+Four faults of release 1.2 were mended in the RTL (commit 609590d) and
+a fifth, found by the new release window run, in commit d0af79d:
+
+- ``str_align`` took release points from a count that a core reset had
+  restarted, before SYSREF had phased it. A release point now needs
+  ``sysref_seen``.
+- ``str_elastic_buffer`` found a rewritten multiblock start only after the
+  rewrite (``distance > EB_DEPTH`` on the synchronized pointer) and let a
+  release win over it. The buffer now drops ``lane_ready`` at a distance of
+  ``EB_DEPTH - 2`` and refuses a release from ``EB_DEPTH - 1``, so a
+  release decided on ``lane_ready`` at the top still arrives in time and
+  the capture stays at least 8 ns clear of the rewrite.
+- Those margins and the 13 cycles from a start entry's write to a usable
+  release closed the window at 16 entries, so ``EB_DEPTH`` is 20.
+- ``str_gardner`` took ``loop_enable`` separately at each of its three
+  update steps. It now takes it once, at the first step, and acts on a
+  clear after the update.
+- With a lane taking its release after its ``lane_ready`` had fallen,
+  ``str_align`` cleared the lane's released flag on that dip, so
+  ``ALIGN_STATUS`` showed a running lane as not released until the next
+  release point. The flag is now kept for eight cycles after a release
+  point.
+
+Tests
+-----
+
+Each fault has a test that fails on commit 62ea84f (release 1.2's RTL)
+and passes on the mend. The figures are those of the runs in the commit
+messages of 763f57c, 839b1fe, a24af62, 9638505 and 21bfc1a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.2's RTL
+     - Mended RTL
+   * - unit ``str_elastic_buffer`` (release n cycles before ``lane_ready``
+       falls), depth 20 and 24
+     - ``lane_ready`` falls 6.4 ns after the held entry is rewritten;
+       releases 2 to 8 cycles before the fall start 20 entries into the
+       multiblock (8 failures)
+     - ``lane_ready`` falls 18.6 ns before the rewrite; releases from 14
+       cycles before to 6 after the fall start on the announced block,
+       later ones are refused
+   * - unit ``str_lane`` (``LANE_CTRL`` writes at each cycle of a loop
+       update)
+     - at k = 4 tau 177 for E = 89022 (167 or 524 expected); at k = 5 the
+       slip is counted and no new slip decided
+     - whole update or none at every k
+   * - ``test=release_sysref`` (core reset ending 7, 13 and 19 cycles
+       after a SYSREF edge, then an rx reset alone)
+     - carriers back 1420, 1426 and 1432 cycles after their boundary
+       against 1411; lane 7 rejoins 21 cycles off lane 0
+     - every start and the rejoin at 1411
+   * - ``test=release_window`` (108 ns of lane spread, ``RELEASE_COUNT``
+       stepped by one)
+     - 7 good counts (134 to 140); the earliest lane started away from a
+       multiblock start at 141 to 144
+     - 28 good counts (134 to 161); first ``car_valid`` 1,289 cycles after
+       SYSREF plus ``RELEASE_COUNT``
+   * - ``test=release_window``, ``ALIGN_STATUS`` 40 cycles after each
+       release point (commit d0af79d against 609590d)
+     - counts 156 to 161 showed one or two running lanes unreleased
+     - every running lane shown
+
+Two existing checks encoded the faults and were changed: the elastic
+buffer bench's hold of ``lane_ready`` for about 8 x ``EB_DEPTH`` + 8 ns,
+and the alignment unit bench's release after a core reset with no SYSREF
+edge. The wider window moved the bring-up's release target of
+``test=align`` four cycles later, and its ``LANE_ENABLE`` write then
+landed just after a release point with some seeds; the bench now clears
+the bit well before it (commit e544d1e).
+
+Partition
+---------
+
+The partition was rebuilt from synthesis on commit 609590d's RTL at the
+flow's thread counts. Commit d0af79d changes only ``str_align``, which the
+partition's synthesis reads but does not use: the partition's yosys stage
+run again in a scratch folder gave a byte-identical netlist (SHA-256
+88076bde...), so the partition's stages were stamped as built
+(``make abstract ADOPT=1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Mended RTL
+   * - cells at synthesis
+     - 42,074
+     - 43,029
+   * - die
+     - 105.84 um square
+     - 108.00 um square
+   * - utilization (``make check-targets``)
+     - 60.2%
+     - 59.3% (6,639 of 11,202 um2)
+   * - setup SS, hold (sign-off)
+     - +40.2 ps, +0.7 ps
+     - +62.6 ps, +3.0 ps
+   * - power, workload TT
+     - 15.13 mW
+     - 15.30 mW
+   * - clock slew TT (limit 60 ps)
+     - 56.2 ps
+     - 64.9 ps, 62 pins over
+   * - equivalence to the RTL
+     - 17 of 21,975 points on random cycles
+     - 14 of 22,603
+
+``signoff run signoff/str_lane.toml --record`` at commit 2b2c9c8 gave
+SIGNOFF FAIL, 25 checks passing, with two failures::
+
+   FAIL  clocks   slew/func/TT: 64.946 ps (at most 60), u_datapath.u_coef_table.g_word[89].value[1]$_DFF_P_/CLK; 62 of 7358 pins over
+   FAIL  gatesim  synth/test=align: fails from seed2 ... final/test=align: fails from seed2
+
+The gate simulation failure is the bench's ``LANE_ENABLE`` race above.
+With the bench of commit e544d1e, ``signoff run --only gatesim`` on the
+same netlists passed 24 of 24, and ``--only design,bench,coverage``
+passed at the partition level.
+Every pin over the slew limit is on a coefficient word, whose gate
+drives its 16 flops directly and whose flops lie up to 43 um apart in
+this placement. Swapping the 152 clock gates to other cells in a scratch
+timing session on the same parasitics gave 59.7 ps (ICGx4 LVT), 59.9 ps
+(ICGx5 RVT) and 59.6 ps (ICGx5 LVT), too little margin for a new route,
+so the flow now gives every gate of more than 12 flops (the coefficient
+words and two others) a buffer among its flops, as it did for the
+buffer's entry gates.
+
+The first ``make signoff`` of the mended RTL was started with
+``--release --record`` at both levels and sign-off refused it at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``); the build went on and the sign-off runs
+were started by hand.
+
+Top
+---
+
+The top built on the mended RTL and the partition above had +28.7 ps of
+setup at global route after repair. Its timing ECO stopped (FLW-0944):
+the fast session's detailed route kept 104 violations through 64
+passes, 45 of them end-of-line keep-outs on ``net8526``, a 105 um net
+that the slow session's slew repair had made between a BUFx12f at
+(821.9, 123.4) and a BUFx3 at (821.0, 18.4) in the channel beside lane
+7's RAMs, 11 more where it meets ``net5830``, and most of the rest
+among the hold buffers packed at the central logic near (470, 10). The
+top is not signed off at the mended RTL.

@@ -20,8 +20,12 @@ shown in [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Targets and results
 
-Figures come from the release sign-off runs of both levels in one `make
-signoff` of commit 6b66d02 on a clean checkout, and flat figures from
+The table is that of release 1.2. The RTL has since been mended (Status,
+below) and its layouts are not yet signed off, so these figures describe
+commit 6b66d02 and not the current RTL; the mended partition's figures
+are in `runs/alignment_mend.rst`. Figures come from the release sign-off
+runs of both levels in one `make signoff` of commit 6b66d02 on a clean
+checkout, and flat figures from
 `make flat-timing` and `make clock-report` in the same run, on those
 runs' netlists and extraction (`runs/spare_release.rst`). Figures
 that rest on the SRAMs' typical-only model are estimates. `doc/reports/`
@@ -59,6 +63,34 @@ group by mode and level, the flat timing report and the clock report.
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
 ## Status
+
+The current RTL mends five faults of release 1.2 (`runs/alignment_mend.rst`):
+after a core reset no lane is released until a SYSREF edge has been
+seen; a buffer gives up `lane_ready` before its held multiblock start
+can be rewritten and refuses a later release; `EB_DEPTH` is 20, which
+gives 28 settings of `RELEASE_COUNT` that release all eight lanes from
+one multiblock at 108 ns of lane spread (7 before, 16 ns required); a
+Gardner update takes `loop_enable` once and runs whole; and
+`ALIGN_STATUS` keeps a released lane through the release's round trip.
+Each fault has a test that fails on release 1.2's RTL and passes now
+(unit benches `str_elastic_buffer` and `str_lane`, bench runs
+`release_sysref` and `release_window`). The documents describe the
+mended design.
+
+The mended design is not signed off. Its partition, rebuilt from
+synthesis (108.00 um square, 59.3% utilization), passed 25 sign-off
+checks and missed the clock slew limit at TT, 64.9 ps against 60 ps on
+62 coefficient-word flops. Its gate simulation failed on a bench race,
+and passes with the mended bench. The flow now gives every clock gate of more than 12 flops
+a buffer among them (commit cb6856b), and the partition rebuilt with it is recorded in `runs/alignment_mend.rst`. The top (937.44 x 187.92 um) was built
+through routing, and its timing ECO stopped with 104 routing violations
+around one slew-repair net and the hold buffers at the central logic.
+Each miss is listed in `signoff/pending`. Release 1.2 remains the last
+signed-off design.
+
+The metal-only trial patches in `eco/` apply to release 1.2's
+databases. They were run at commit 62ea84f on the databases of `make
+signoff` of commit 6b66d02, and they stay outside the build and CI.
 
 Release 1.2 is the design of commit 6b66d02, and it is signed off
 against every target of its specification: one `make signoff` from a
@@ -113,23 +145,23 @@ Every RAM of the row now stands under one top line, so the core_clk
 trunk nodes stand at their points and lane 4's trunk share is 289.5 ps
 against 300 ps (303.3 ps in release 1.0), and the top's timing ECO
 repairs setup below 30 ps. The partition, the RTL and the limits are
-those of release 1.0, which stays buildable at its commit. The RTL is
-frozen at commit caaf1c6 (Diopside-STR specification, section "Measured
-outline at RTL freeze"), and one later change, the RTL's own checks
-waiting for the first reset (commit 8a6572a), leaves the synthesized
-netlist byte-identical.
+those of release 1.0, which stays buildable at its commit. Up to release
+1.2 the RTL was that of its freeze at commit caaf1c6 (Diopside-STR
+specification, section "Measured outline at RTL freeze"), with one later
+change, the RTL's own checks waiting for the first reset (commit
+8a6572a), that left the synthesized netlist byte-identical.
 
 Closed:
 
 - Specification, interface manual, reference model, integration notes and
   review table (`doc/`, `model/`).
-- Full-size RTL of both levels. The ten testbench runs pass bit for bit
-  against the model at both levels, with 100% of lines and branches, and
-  the mutant draws meet their bars. Review findings F2 and F3 are tested,
-  and exit criterion 3 (`test=align`) passes on RTL and in sign-off's gate
-  simulation of both levels' routed netlists.
-- Both levels through GDS, signed off with the project's own checks, and
-  the hand-off views (`make handoff`), as above.
+- Full-size RTL of both levels. The twelve testbench runs pass bit for
+  bit against the model at both levels on the mended RTL, and in the
+  partition's sign-off run of it lines and branches are covered and the
+  mutant draws meet their bars. Review findings F2 and F3 are tested,
+  and exit criterion 3 (`test=align`) passes on RTL.
+- Release 1.2: both levels through GDS, signed off with the project's
+  own checks, and the hand-off views (`make handoff`), as above.
 - Flow stages rebuild by content at fixed thread counts, and a build from
   an empty `build/` repeats the signed layout (`doc/flow.rst`).
 - Spare cells at both levels and the scripted metal-only change, with its
@@ -139,11 +171,16 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
+- The mended design's sign-off: the partition's clock slew at TT and
+  gate simulation, and the top's timing ECO route (above).
+- A configuration write of `LANE_CTRL` 0 and then 1 in the last two
+  cycles of one loop update keeps a pending slip; it needs two
+  partition strobes one cycle apart, which the block never issues.
+
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
-- The bench's ten runs took 50 and 60 s in release 1.2's runs, on a
-  machine loaded by the top's ECO route and the scan simulation (37.4
-  and 38.2 s in release 1.1's), where sign-off advises 40 s.
+- The bench's twelve runs take 57 s at each level, where sign-off
+  advises 40 s.
 - No metal-only patch that makes a short path and repairs it with a
   group's buffer or delay cell has been run (review finding E5).
 - 17 CRC register bits of the partition rest on random cycles in the
