@@ -137,6 +137,56 @@ The first ``make signoff`` of the mended RTL was started with
 write it in a run of your own``); the build went on and the sign-off runs
 were started by hand.
 
+Partition with the clock fix
+----------------------------
+
+The partition was built again from its clock tree with commit cb6856b
+(gates of more than 12 flops drive a buffer among them, 303 nets kept
+off the tree builder against 173), in a folder of its own at the flow's
+thread counts, and ``signoff run signoff/str_lane.toml --record`` at that
+commit gave SIGNOFF FAIL with 26 checks passing. Clock slew at TT is
+57.5 ps and every clock check passes. One check fails::
+
+   FAIL  slack    removal/shift/FF: -0.000924 ns (at least 0), rx_rst_n to u_rx_reset_sync.chain[0]$_DFF_PN0_/RESETN; 3 of 12 endpoints miss, by 0.002516 ns in all
+
+In shift the rx reset synchronizer is clocked through the rx clock
+multiplexer and the register branch's delay buffers, 58 ps after the
+core register that ``rx_rst_n``'s budget refers to, and the 13 hold
+buffers that the flow put on the input leave it 0.9 ps short at FF with
+sign-off's extraction. The record it wrote was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the clock fix
+     - With the clock fix
+   * - clock slew TT
+     - 64.9 ps, 62 pins over
+     - 57.5 ps
+   * - setup SS (func)
+     - +62.6 ps
+     - +52.9 ps
+   * - hold, worst of func
+     - +3.0 ps
+     - +0.03 ps (FF)
+   * - removal, shift FF
+     - met
+     - -0.9 ps, 3 endpoints
+   * - placed cells, utilization
+     - 45,452, 59.3%
+     - 45,600, 59.7%
+   * - power, workload TT
+     - 15.30 mW
+     - 15.31 mW
+   * - static IR drop
+     - 
+     - 0.27%
+
+DRC (36 sampled windows), LVS, equivalence, gate simulation (24 of 24),
+mutants (survivors 21, 25 and 104), coverage and the bench pass in that
+run.
+
 Top
 ---
 

@@ -78,15 +78,16 @@ Each fault has a test that fails on release 1.2's RTL and passes now
 mended design.
 
 The mended design is not signed off. Its partition, rebuilt from
-synthesis (108.00 um square, 59.3% utilization), passed 25 sign-off
-checks and missed the clock slew limit at TT, 64.9 ps against 60 ps on
-62 coefficient-word flops. Its gate simulation failed on a bench race,
-and passes with the mended bench. The flow now gives every clock gate of more than 12 flops
-a buffer among them (commit cb6856b), and the partition rebuilt with it is recorded in `runs/alignment_mend.rst`. The top (937.44 x 187.92 um) was built
-through routing, and its timing ECO stopped with 104 routing violations
-around one slew-repair net and the hold buffers at the central logic.
-Each miss is listed in `signoff/pending`. Release 1.2 remains the last
-signed-off design.
+synthesis (108.00 um square), missed the clock slew limit at TT (64.9 ps
+against 60 ps on 62 coefficient-word flops). The flow now gives every
+clock gate of more than 12 flops a buffer among them (commit cb6856b),
+and the partition built with it passes 26 sign-off checks (clock slew
+57.5 ps, setup +52.9 ps, 59.7% utilization) and misses removal in shift
+at FF by 0.9 ps at the rx reset synchronizer. The top (937.44 x 187.92
+um) built on the first partition stopped in its timing ECO with 104
+routing violations around one slew-repair net and the hold buffers at
+the central logic. Each miss is listed in `signoff/pending`. Release 1.2
+remains the last signed-off design.
 
 The metal-only trial patches in `eco/` apply to release 1.2's
 databases. They were run at commit 62ea84f on the databases of `make
@@ -171,8 +172,8 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
-- The mended design's sign-off: the partition's clock slew at TT and
-  gate simulation, and the top's timing ECO route (above).
+- The mended design's sign-off: the partition's removal in shift at FF,
+  and the top's timing ECO route (above).
 - A configuration write of `LANE_CTRL` 0 and then 1 in the last two
   cycles of one loop update keeps a pending slip; it needs two
   partition strobes one cycle apart, which the block never issues.
