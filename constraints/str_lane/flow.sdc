@@ -35,6 +35,10 @@ set scan [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rx_rst_n rx_data* test_mode scan_en}]
 set_input_delay {*}$scan -max 1700 -add_delay $shift_inputs
 set_input_delay {*}$scan -min -70 -add_delay $shift_inputs
+# the receiver reset's synchronizer takes scan_clk through the rx clock multiplexer, 58 ps
+# after the registers' mean, and repair aimed at the budget itself left removal 0.9 ps
+# short at FF in sign-off's extraction: repair aims 15 ps beyond it here, as for scan_in
+set_input_delay {*}$scan -min -85 -add_delay [get_ports rx_rst_n]
 set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
 # routing took 17 ps of hold from scan_in[6] (-2.4 ps at FF in sign-off of the
 # previous pass): repair aims 15 ps beyond the budget's external hold here too
