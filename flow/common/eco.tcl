@@ -185,6 +185,57 @@ for { set attempt 1 } { $unrouted > 0 } { incr attempt } {
   }
 }
 
+# nets named by the violations in the route's report (-output_drc), whose
+# lines name their sources as net:NAME, iterm:INSTANCE/PIN and others; a
+# pin gives its net, and sources of other kinds name no net
+proc str_report_nets { block report } {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      set net NULL
+      if { [string match net:* $source] } {
+        set net [$block findNet [string range $source 4 end]]
+      } elseif { [string match iterm:* $source] } {
+        set iterm [$block findITerm [string range $source 6 end]]
+        if { $iterm ne "NULL" } {
+          set net [$iterm getNet]
+        }
+      }
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+# the top's first ECO of the mended RTL ended with 104 violations after the
+# router's 64 passes, 45 of them end-of-line keep-outs on one long net that
+# slew repair had made and most of the rest among new hold buffers: the
+# router repairs only around its violations and kept the wires it had laid.
+# The nets that the report names lose their wires and are routed afresh
+# from their guides, at most twice.
+set violations [expr { $unrouted > 0 ? [drt::detailed_route_num_drvs] : 0 }]
+for { set round 1 } { $violations > 0 && $round <= 2 } { incr round } {
+  set nets [str_report_nets $block $::env(REPORTS_DIR)/eco_${corner}_drc.rpt]
+  if { $nets eq "" } {
+    break
+  }
+  utl::warn FLW 955 "ECO route left $violations violations: [llength $nets] nets they name are routed again ([join [lrange [lmap net $nets { $net getName }] 0 19] {, }][expr { [llength $nets] > 20 ? ", ..." : "" }])."
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+}
+
 if { $unrouted > 0 && [repair_antennas] } {
   detailed_route {*}$route_args
 }
