@@ -31,6 +31,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/diopside_str/band.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/diopside_str/stitch.tcl
+# the improver after legalization does not keep the spares' padding: it left
+# spare_centre1_dly1 against a neighbour and the placement check stopped the
+# stage (DPL-0033) on the top of the mended RTL
+export ENABLE_DPO = 0
 
 # clock tree. Its nets run on M6 and M7 above the partitions and the RAM
 # row: on M4 and M5 the trunk to the partitions' pins took 280 ps by
