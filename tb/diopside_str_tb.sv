@@ -1874,6 +1874,104 @@ module diopside_str_tb;
         error($sformatf("carrier %0d started %0d times for one rx reset", n, starts[n]));
       end
     end
+
+    slip_against_rx_reset(0);
+  endtask
+
+  // A restart that begins in the cycle of a loop update discards the update,
+  // so its slip is neither counted nor an event, and one a cycle later finds
+  // the slip counted. TAU_INIT at the positive limit with gains too small to
+  // move tau gives one slip of 95 samples at the third update after the loop
+  // is enabled again or the lane rejoins. The update's cycle after the burst
+  // that shows the slip is not specified, so the rx resets start 0, 1 and 2
+  // cycles after that burst and must find the slip discarded first and
+  // counted last.
+  localparam int SLIP_TRIALS = 3;
+
+  task automatic slip_against_rx_reset(int lane);
+    real home_skew;
+    logic [31:0] last_count;
+    logic [31:0] count;
+    logic [31:0] events;
+    bit counted [SLIP_TRIALS];
+    logic [7:0] taken;
+    string outcomes;
+
+    home_skew = skew_target[lane];
+    skip_from[lane] = cycle;
+    skip_until[lane] = 64'h7fff_ffff_ffff_ffff;
+    lane_write(lane, LANE_CTRL, 32'h0);
+    lane_write(lane, LOOP_GAIN, 32'h0000_1F1F);
+    lane_write(lane, TAU_INIT, 32'h0000_3FFF);
+    lane_write(lane, LANE_CTRL, 32'h1);
+    lane_read(lane, SLIP_COUNT, last_count);
+    lane_write(lane, LANE_EVENTS, 32'h1 << EVENT_SLIP);
+    allow_restart[lane] = 1'b1;
+
+    for (int trial = 0; trial < SLIP_TRIALS; trial++) begin
+      int seen;
+      real limit;
+      real burst_end;
+      real rise;
+      longint slot;
+
+      // burst before the slipped block
+      seen = slips_95[lane];
+      limit = $realtime + 6000.0 * period_ns;
+      while (slips_95[lane] == seen && $realtime < limit) begin
+        @(negedge core_clk);
+      end
+      if (slips_95[lane] == seen) begin
+        error($sformatf("lane %0d shows no slip of 95 samples in trial %0d", lane, trial));
+        return;
+      end
+      burst_end = $realtime + real'(SAMPLES_PER_BLOCK) * period_ns;
+
+      // rx edge on the planned cycle
+      rise = burst_end + real'(trial) * period_ns;
+      slot = longint'((rise - home_skew) / slot_ns());
+      skew_target[lane] = rise - real'(slot) * slot_ns();
+      while (lane_slot[lane] < slot - 1) begin
+        @(negedge rx_clk[lane]);
+      end
+      rx_rst_n[lane] = 1'b0;
+      @(posedge rx_clk[lane]);
+      if ($realtime < rise - 0.01 || $realtime > rise + 0.01) begin
+        error($sformatf("lane %0d trial %0d: the rx edge planned at %0.3f ns came at %0.3f ns", lane, trial, rise,
+                        $realtime));
+      end
+      rewind(lane, ((lane_slot[lane] + 4) / BLOCKS_PER_MULTIBLOCK + 1) * BLOCKS_PER_MULTIBLOCK);
+      wait_ns(30.0 * period_ns);
+      rx_rst_n[lane] = 1'b1;
+      skew_target[lane] = home_skew;
+
+      lane_read(lane, SLIP_COUNT, count);
+      lane_read(lane, LANE_EVENTS, events);
+      taken = count[15:8] - last_count[15:8];
+      note($sformatf("lane %0d trial %0d: rx edge %0d cycles after the burst, SLIP_COUNT %04h, LANE_EVENTS %02h",
+                     lane, trial, trial, count[15:0], events[5:0]));
+      if (count[7:0] != last_count[7:0]) begin
+        error($sformatf("lane %0d trial %0d: SLIP_COUNT went from %04h to %04h, but every slip reads 95 samples", lane,
+                        trial, last_count[15:0], count[15:0]));
+      end
+      if (taken > 1) begin
+        error($sformatf("lane %0d trial %0d: SLIP_COUNT went from %04h to %04h for one slip", lane, trial,
+                        last_count[15:0], count[15:0]));
+      end
+      if (events[EVENT_SLIP] != (count[15:0] != last_count[15:0])) begin
+        error($sformatf("lane %0d trial %0d: LANE_EVENTS is %06b while SLIP_COUNT went from %04h to %04h", lane, trial,
+                        events[5:0], last_count[15:0], count[15:0]));
+      end
+      counted[trial] = taken == 1;
+      outcomes = {outcomes, trial == 0 ? "" : ", ", counted[trial] ? "counted" : "discarded"};
+      last_count = count;
+      lane_write(lane, LANE_EVENTS, 32'h1 << EVENT_SLIP);
+    end
+
+    if (counted[0] || !counted[SLIP_TRIALS - 1]) begin
+      error($sformatf("lane %0d: the slip in trials 0 to %0d was %s, expected discarded in the first and counted in the last",
+                      lane, SLIP_TRIALS - 1, outcomes));
+    end
   endtask
 
   task automatic run_reset_axi();
