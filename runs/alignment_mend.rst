@@ -187,6 +187,65 @@ DRC (36 sampled windows), LVS, equivalence, gate simulation (24 of 24),
 mutants (survivors 21, 25 and 104), coverage and the bench pass in that
 run.
 
+Partition with the reset margin
+------------------------------
+
+The flow's constraints now aim hold repair on ``rx_rst_n`` in shift
+15 ps beyond its budget, as they do for ``scan_in`` and the control
+inputs (commit 3449ac9). The partition was built again from synthesis
+in an empty build folder at the flow's thread counts (synthesis to
+views in 74 minutes), and ``signoff run signoff/str_lane.toml
+--record`` at commit 3b9f63e gave SIGNOFF PASS with 27 checks::
+
+   PASS  slack    setup/func/SS: 0.055274 ns, cfg_wdata[15] to u_regs.wdata_q[15]$_DFF_P_/D
+   PASS  slack    hold/func/FF: 0.000469 ns, u_datapath.u_transform.u_line_32.line[13][8]$_DFF_P_/QN to u_datapath.u_coef_table.g_word[55].value[11]$_DFF_P_/SI
+   PASS  slack    removal/shift/FF: 0.010995 ns, u_buffer.write_enable$_SDFFE_PP0P_/QN to u_buffer.u_write_reset_sync.chain[0]$_DFF_PN0_/RESETN
+   PASS  clocks   slew/func/TT: 57.68 ps (at most 60), u_buffer.g_entry[16].entry[36]$_DFF_P_/CLK; 0 of 7358 pins over
+   PASS  ir       drop/VDD: 0.24914 %, drop/VSS: 0.27057 %
+
+The worst hold is a scan link timed in functional mode, 0.5 ps clear at
+FF. The record of that run is committed (``runs/signoff.csv``). ``make
+check-targets LEVEL=str_lane`` passes: 59.7% utilization (6,683 of
+11,202 um2), 0% SLVT, M5 the highest layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock fix (cb6856b)
+     - Reset margin (3b9f63e)
+   * - setup SS (func)
+     - +52.9 ps
+     - +55.3 ps
+   * - hold, worst of func
+     - +0.03 ps (FF)
+     - +0.47 ps (FF)
+   * - removal, shift FF
+     - -0.9 ps, 3 endpoints
+     - +11.0 ps
+   * - clock slew TT
+     - 57.5 ps
+     - 57.7 ps
+   * - power, workload TT
+     - 15.31 mW
+     - 15.31 mW
+
+Mutant 104 of that run's draw (``u_buffer.run`` stuck at 1 in the reset
+branch of ``str_gardner``'s ``slip_applied``) survived: a restart that
+begins in the cycle of a loop update discards the update, and with the
+mutant the slip is still counted. ``test=reset_rx`` now ends with three
+rx resets of lane 0 that begin 0, 1 and 2 cycles after the burst that
+shows a slip, with ``TAU_INIT`` at the positive limit and gains too
+small to move tau, and checks ``SLIP_COUNT`` and ``LANE_EVENTS`` bit 5
+after each (commit 60ab1c2). The slip must be discarded in the first
+trial and counted in the last. On the design the outcomes are
+discarded, discarded, counted; with the mutant applied by hand to a
+scratch copy of the RTL the second trial reads ``SLIP_COUNT`` 0001 and
+fails. ``signoff run --only design,bench,coverage,gatesim,mutants`` of
+the partition at commit f006636 passed, with survivors 21 and 25 only
+(28 of 30 and 20 of 20), gate simulation 24 of 24 and the twelve runs
+in 81 s on a machine that was also building the top.
+
 Top
 ---
 
