@@ -249,12 +249,86 @@ in 81 s on a machine that was also building the top.
 Top
 ---
 
-The top built on the mended RTL and the partition above had +28.7 ps of
-setup at global route after repair. Its timing ECO stopped (FLW-0944):
-the fast session's detailed route kept 104 violations through 64
-passes, 45 of them end-of-line keep-outs on ``net8526``, a 105 um net
-that the slow session's slew repair had made between a BUFx12f at
-(821.9, 123.4) and a BUFx3 at (821.0, 18.4) in the channel beside lane
-7's RAMs, 11 more where it meets ``net5830``, and most of the rest
-among the hold buffers packed at the central logic near (470, 10). The
-top is not signed off at the mended RTL.
+The first top built on the mended RTL (commit d0af79d, on the partition
+before its clock fix) had +28.7 ps of setup at global route after
+repair. Its timing ECO stopped (FLW-0944): the fast session's detailed
+route kept 104 violations through 64 passes, 45 of them end-of-line
+keep-outs on ``net8526``, a 105 um net that the slow session's slew
+repair had made in the channel beside lane 7's RAMs, and most of the
+rest among the hold buffers packed at the central logic near (470, 10).
+The ECO now gives the nets that the route's violation report names new
+wires from their guides, at most twice (commit 3b9f63e).
+
+The top was built again from synthesis on the partition above. Its
+placement stopped once (DPL-0033): the improver after legalization left
+``spare_centre1_dly1`` inside its padding, and the top now places without
+it (commit 5f73453). From placement to routing took 95 minutes (the
+detailed route 58 minutes, 0 violations). The timing ECO read -62.8 ps
+of setup at SS on the flow's extraction and added 12 cells and resized 7
+in its slow session and one hold buffer in its fast one; its route
+reached 0 violations in its own passes, so the new reroute step did not
+run::
+
+   [INFO FLW-0940] ECO at slow: hold 4.1 to 8.8 ps, setup -62.8 to 52.6 ps by estimate, 12 cells added, 7 resized, 38 nets left for routing.
+   [INFO FLW-0940] ECO at fast: hold 6.7 to 14.7 ps, setup 272.0 to 259.1 ps, 1 cells added, 0 resized, 2 nets changed, 0 routing violations.
+   [INFO FLW-0946] Threshold ECO at slow: 0 pins over the slew limit, 0 drivers swapped (), 0 left.
+
+``signoff run signoff/diopside_str.toml --record`` at commit acb57ce
+gave SIGNOFF PASS with 29 checks::
+
+   PASS  slack    setup/func/SS: 0.052353 ns, u_register_file.lane_step_q[1]$_SDFFE_PP0P_/QN to u_cfg_bridge.lane_cfg_valid[1]$_SDFF_PP0_/D
+   PASS  slack    hold/func/SS: 0.0089 ns, u_cfg_bridge.result_rdata[6]$_DFF_P_/QN to u_axi_slave.rdata[6]$_SDFF_PN0_/D
+   PASS  clocks   slew/func/TT: 52.726 ps (at most 60), spare_band7_core1/CLK; 0 of 1067 pins over
+   PASS  ir       drop/VDD: 0.61586 %, drop/VSS: 0.61543 %
+   PASS  drc      ran 258 rules on 358 of the die's 1786 windows
+
+Its mutant draw met both bars with survivors 8 and 105 (analysed in
+release 1.2) and 17, a constant bit inverted in the last stage of lane
+2's pointer synchronizer, not analysed yet.
+
+``make flat-timing`` on both runs' netlists and extraction passed in
+both modes at SS and FF (setup +52.4 ps SS and hold +3.3 ps FF on
+core_clk, Gray bus spread 104.8 ps SS against 150). ``make
+clock-report`` failed on one share::
+
+   FAIL func SS clock lane0_core_clk_inside: 271.5 against max 265
+
+The partition's latest register is 271.5 ps after its clock pin at SS
+(261.8 ps in release 1.2), while the trunk share (291.2 to 294.9 ps
+against 300), the insertion (566.4 ps against 595) and the skew (76.8 ps
+against 100) pass. The buffer that the partition's clock fix put under
+every gate of more than 12 flops is the likely cause; the latest sinks
+were not traced, because a standalone timing session on the partition's
+extraction crashed in OpenSTA and time ran out.
+
+``make check-targets LEVEL=both``, both spare reports and ``make
+handoff`` passed. ``make check-scan`` and ``make check-xprop`` were run
+on the top's routed netlist before its ECO
+(``SIGNED_VARIANT_diopside_str=base``), beside the ECO, and passed: every
+chain of 918 flops in the partition and 59,811 scan flops at the top
+shifted in 15,018 cycles, and no control output was unknown after reset.
+They were not run on the netlist after the ECO, since the top's scan
+simulation takes about two hours on one thread. No ``--release`` run was
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Mended RTL
+   * - top setup SS, hold (sign-off)
+     - +34.7 ps, +8.4 ps
+     - +52.4 ps, +8.9 ps
+   * - top clock slew TT
+     - 51.7 ps
+     - 52.7 ps
+   * - core_clk inside a partition, flat SS
+     - 261.8 ps
+     - 271.5 ps (share 265)
+   * - static IR drop, top
+     - 0.790%
+     - 0.616%
+   * - power, workload TT
+     - 346.4 mW
+     - 347.9 mW

@@ -65,3 +65,5 @@ mend_lane,str_lane,609590d,6_final,62.6,0.0,3.0,,0,45452,6639,59.3,48,alignment_
 mend_top_grt,diopside_str,d0af79d,5_1_grt,28.7,,,0,,,,,25,alignment_mend.rst
 mend_top_eco,diopside_str,d0af79d,eco,,,,,104,,,,40,alignment_mend.rst
 margin_lane,str_lane,3b9f63e,6_final,55.3,0.0,0.5,,0,45607,6683,59.7,74,alignment_mend.rst
+margin_top_route,diopside_str,5f73453,5_2_route,,,,0,0,,,,95,alignment_mend.rst
+margin_top_signoff,diopside_str,acb57ce,6_final,52.4,0.0,8.9,,0,,1095,1.6,,alignment_mend.rst

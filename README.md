@@ -12,53 +12,52 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 
 ![diopside_str after routing](doc/images/diopside_str_route.png)
 
-The top as signed off in release 1.2, 920.16 x 183.60 um, with the eight
+The top of the current RTL, 937.44 x 187.92 um, with the eight
 partitions along the north edge, each lane's four RAMs beneath them under
 one top line and the top's logic in the band along the south edge (after
-its timing and threshold ECOs, commit 6b66d02). The routed partition is
-shown in [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
+its timing and threshold ECOs, built at commit 5f73453). The routed
+partition is shown in
+[doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Targets and results
 
-The table is that of release 1.2. The RTL has since been mended (Status,
-below) and its layouts are not yet signed off, so these figures describe
-commit 6b66d02 and not the current RTL; the mended partition's figures
-are in `runs/alignment_mend.rst`. Figures come from the release sign-off
-runs of both levels in one `make signoff` of commit 6b66d02 on a clean
-checkout, and flat figures from
-`make flat-timing` and `make clock-report` in the same run, on those
-runs' netlists and extraction (`runs/spare_release.rst`). Figures
-that rest on the SRAMs' typical-only model are estimates. `doc/reports/`
-holds excerpts of these runs: the worst setup and hold path of each path
-group by mode and level, the flat timing report and the clock report.
+Figures are those of the current RTL, both levels built from an empty
+build folder: `signoff run signoff/str_lane.toml --record` at commit
+3b9f63e and `signoff run signoff/diopside_str.toml --record` at commit
+acb57ce, and `make flat-timing`, `make clock-report` and `make
+check-targets LEVEL=both` on those runs' netlists and extraction
+(`runs/alignment_mend.rst`). Figures that rest on the SRAMs'
+typical-only model are estimates. `doc/reports/` holds excerpts of these
+runs: the worst setup and hold path of each path group by mode and level,
+the flat timing report and the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
 | Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
-| Partition cells | 29,000 planned | 42,074 at synthesis, 44,432 placed (514 spares) | lane sign-off |
-| Partition utilization | 58 +/- 4% | 60.2% | `make check-targets` |
-| Partition outline | square, at most 11,800 um2 | 105.84 um square, 11,202 um2 | lane sign-off goals |
-| Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 920.16 x 183.60 um, 5.01:1, 168,941 um2 | top sign-off goals |
-| Partition setup, SS | 0 | +40.2 ps (func), +1,968 ps (shift) | lane sign-off |
-| Partition hold, SS / TT / FF | 0 | +6.2 / +5.6 / +1.2 ps (func), +0.7 ps FF (shift) | lane sign-off |
-| Partition clock arrival, SS | core_clk 265 ps, rx_clk 350 ps | 220.5 ps and 231.8 ps mean, clock slew 56.2 ps TT | lane sign-off |
-| Top setup, SS | 0 | +34.7 ps (func), +2,528 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF | 0 | +8.8 / +8.4 / +8.5 ps (func), +8.5 ps FF (shift) | top sign-off |
-| Top clock slew, TT | 60 ps | 51.7 ps | top sign-off |
-| core_clk, block pin to partition pins, flat SS | 300 ps | 287.3 to 291.5 ps | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | 261.8 ps | `make clock-report` |
-| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 553.3 ps, skew 75.3 ps (42.9 ps FF) | `make clock-report` |
-| ctl_clk insertion, SS | 714 ps | 527.9 ps | `make clock-report` |
-| rx_clk insertion and skew, SS | 350 ps, 80 ps | 249.7 to 250.7 ps, 22.1 ps | `make clock-report` |
-| Flat setup and hold, func, SS / FF | 0 | setup +34.7 ps SS, hold +2.1 ps FF (core_clk), +8.8 ps SS (ctl_clk) | `make flat-timing` |
-| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 58.2 / 31.8 ps, 96.8 / 49.4 ps | `make flat-timing` |
-| Entry data bound, SS / FF | 1.5 ns | 239.8 / 113.4 ps | `make flat-timing` |
-| Shift hold between levels, SS / FF | 0 | at least 108.9 / 47.3 ps | `make flat-timing` |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.241% partition, 0.790% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.13 mW a partition, 346.4 mW the block with its RAMs (estimate) | lane and top sign-off |
-| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 354 of 1,767 top; LVS traces metal to cell pins, no device deck) | lane and top sign-off |
+| Partition cells | 29,000 planned | 43,029 at synthesis, 45,607 placed (516 spares) | lane sign-off, `make check-targets` |
+| Partition utilization | 58 +/- 4% | 59.7% | `make check-targets` |
+| Partition outline | square, at most 11,800 um2 | 108.00 um square, 11,664 um2 | lane sign-off goals |
+| Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 937.44 x 187.92 um, 4.99:1, 176,164 um2 | top sign-off goals |
+| Partition setup, SS | 0 | +55.3 ps (func), +2,462 ps (shift) | lane sign-off |
+| Partition hold, SS / TT / FF | 0 | +6.2 / +3.4 / +0.5 ps (func and shift) | lane sign-off |
+| Partition clock slew, TT | 60 ps | 57.7 ps | lane sign-off |
+| Top setup, SS | 0 | +52.4 ps (func), +2,519 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF | 0 | +8.9 / +13.5 / +14.7 ps (func), +14.7 ps FF (shift) | top sign-off |
+| Top clock slew, TT | 60 ps | 52.7 ps | top sign-off |
+| core_clk, block pin to partition pins, flat SS | 300 ps | 291.2 to 294.9 ps | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | **271.5 ps, missed** | `make clock-report` |
+| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.4 ps, skew 76.8 ps (42.1 ps FF) | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 541.7 ps | `make clock-report` |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 255.6 to 256.3 ps, 12.9 ps | `make clock-report` |
+| Flat setup and hold, func, SS / FF | 0 | setup +52.4 ps SS, hold +3.3 ps FF (core_clk), +8.9 ps SS (ctl_clk) | `make flat-timing` |
+| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 104.8 / 54.7 ps, 137.2 / 70.7 ps | `make flat-timing` |
+| Entry data bound, SS / FF | 1.5 ns | 232.1 / 117.9 ps | `make flat-timing` |
+| Shift hold between levels, SS / FF | 0 | at least 121.5 / 58.3 ps | `make flat-timing` |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.271% partition, 0.616% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.31 mW a partition, 347.9 mW the block with its RAMs (estimate) | lane and top sign-off |
+| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 358 of 1,786 top; LVS traces metal to cell pins, no device deck) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
 
@@ -77,38 +76,43 @@ Each fault has a test that fails on release 1.2's RTL and passes now
 `release_sysref` and `release_window`). The documents describe the
 mended design.
 
-The mended design is not signed off. Its partition, rebuilt from
-synthesis (108.00 um square), missed the clock slew limit at TT (64.9 ps
-against 60 ps on 62 coefficient-word flops). The flow now gives every
-clock gate of more than 12 flops a buffer among them (commit cb6856b),
-and the partition built with it passes 26 sign-off checks (clock slew
-57.5 ps, setup +52.9 ps, 59.7% utilization) and misses removal in shift
-at FF by 0.9 ps at the rx reset synchronizer. The top (937.44 x 187.92
-um) built on the first partition stopped in its timing ECO with 104
-routing violations around one slew-repair net and the hold buffers at
-the central logic. Each miss is listed in `signoff/pending`. Release 1.2
-remains the last signed-off design.
+Both levels of the mended design were built from an empty build folder
+and pass sign-off: SIGNOFF PASS for the partition `str_lane` (27 checks,
+commit 3b9f63e) and for the top `diopside_str` (29 checks, commit
+acb57ce), each run writing its record (`runs/signoff.csv`). Flat timing
+of both levels in both modes at SS and FF passes, with every Gray bus
+and scan link, as do the targets, the spare reports and the hand-off
+views' SDC checks. The mended design is not yet a release, for these
+reasons:
+
+- The clock report reads core_clk from each partition's pin to its
+  latest register at 271.5 ps at flat SS, against the specification's
+  share of 265 ps (261.8 ps in release 1.2). The whole insertion (566.4
+  ps against 595) and the trunk share pass. The partition's tree gained a
+  buffer under every clock gate of more than 12 flops to meet the clock
+  slew limit (commit cb6856b), which is the likely cause.
+- The scan shift and four-state reset simulations passed on the top's
+  routed netlist before its timing ECO, not on the netlist after it.
+- Neither level has had a `--release` sign-off run.
+
+Commit 60ab1c2 added three timed rx resets to `test=reset_rx` after the
+partition's sign-off run, to catch a surviving mutant. The partition's
+design, bench, coverage, gate simulation and mutant checks were run again
+on that bench (commit f006636) and pass; the top's sign-off run used it.
 
 The metal-only trial patches in `eco/` apply to release 1.2's
 databases. They were run at commit 62ea84f on the databases of `make
 signoff` of commit 6b66d02, and they stay outside the build and CI.
 
-Release 1.2 is the design of commit 6b66d02, and it is signed off
-against every target of its specification: one `make signoff` from a
-clean checkout of that commit, with release runs at both levels,
+Release 1.2 is the design of commit 6b66d02, the last release, signed
+off against every target of its specification: one `make signoff` from
+a clean checkout of that commit, with release runs at both levels,
 
     make signoff LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
 
-gave SIGNOFF PASS for the partition `str_lane` (28 checks) and the top
-`diopside_str` (30 checks), both records compared 18 of 18, and every
-own check passed: flat timing of both levels in both modes at SS and FF
-with every Gray bus, the clock report, the scan shift through every
-chain, the four-state reset simulation, the targets, the spare reports
-and the hand-off views. The target exited 0 after 3 h 29 min, reusing a
-build folder whose stages were current except the top's two ECOs
-(`runs/spare_release.rst`). Later commits change only documents, run
-records, the list of open items and the metal-only stage's scripts.
-Figures that rest on the SRAMs' typical-only view are estimates.
+gave SIGNOFF PASS for the partition (28 checks) and the top (30
+checks), both records compared 18 of 18, and every own check passed
+(`runs/spare_release.rst`).
 
 Release 1.2 adds spare cells to release 1.1: 25 groups of about 20
 cells on a grid in the partition and one group in the band under each
@@ -124,45 +128,31 @@ against the release with a `[frozen]` table (`doc/flow.rst`,
 `doc/integration.rst`). A trial patch of two spare inverters in a
 non-critical net passed frozen, routing, DRC, LVS, equivalence and slack
 at each level with no cell added, moved or resized and 4 nets rerouted
-(`runs/metal_change_trial.rst`); the trials are not released. The first
-build of 1.2 missed the core_clk trunk share by up to 3.7 ps because the
-top's timing ECO rerouted three trunk nets onto M2 and M4; the ECO now
-keeps the wires of nets it does not change.
+(`runs/metal_change_trial.rst`); the trials are not released.
 
 What the checks judge: LVS on this kit traces the GDS's metal and vias
 to cell pins and ports and extracts no device; DRC runs the flow's
 KLayout deck on sign-off's sampled windows and leaves out the rules that
-stock blocks also break (13,811 markers in the partition's windows,
-121,047 in the top's); the partition's netlist is proved equal to the
-RTL except 17 CRC register bits (`u_rx.crc_running`, `u_rx.crc_previous`)
-whose XOR cones need more SAT conflicts than the check allows, and which
-rest on 64 random runs of 20,000 cycles with 0 differences
-(`doc/integration.rst`, "What the sign-off checks judge").
+stock blocks also break; the partition's netlist is proved equal to the
+RTL except 14 registers of the CRC whose XOR cones need more SAT
+conflicts than the check allows, and which rest on 64 random runs of
+20,000 cycles with 0 differences (`doc/integration.rst`, "What the
+sign-off checks judge").
 
-Release 1.1 (commit f686f4c) was signed off the same way without spares
-(`runs/top_ram_row_trunk.rst`) and stays buildable at its commit.
-Release 1.1 differs from release 1.0 (commit ac8e4f3) in the top alone.
-Every RAM of the row now stands under one top line, so the core_clk
-trunk nodes stand at their points and lane 4's trunk share is 289.5 ps
-against 300 ps (303.3 ps in release 1.0), and the top's timing ECO
-repairs setup below 30 ps. The partition, the RTL and the limits are
-those of release 1.0, which stays buildable at its commit. Up to release
-1.2 the RTL was that of its freeze at commit caaf1c6 (Diopside-STR
-specification, section "Measured outline at RTL freeze"), with one later
-change, the RTL's own checks waiting for the first reset (commit
-8a6572a), that left the synthesized netlist byte-identical.
+Release 1.1 (commit f686f4c) and release 1.0 (commit ac8e4f3) stay
+buildable at their commits (`runs/top_ram_row_trunk.rst`).
 
 Closed:
 
 - Specification, interface manual, reference model, integration notes and
   review table (`doc/`, `model/`).
 - Full-size RTL of both levels. The twelve testbench runs pass bit for
-  bit against the model at both levels on the mended RTL, and in the
-  partition's sign-off run of it lines and branches are covered and the
-  mutant draws meet their bars. Review findings F2 and F3 are tested,
-  and exit criterion 3 (`test=align`) passes on RTL.
+  bit against the model at both levels, lines and branches are covered
+  and the mutant draws meet their bars. Review findings F2 and F3 are
+  tested, and exit criterion 3 (`test=align`) passes on RTL.
+- Both levels of the current RTL through GDS and signed off (above).
 - Release 1.2: both levels through GDS, signed off with the project's
-  own checks, and the hand-off views (`make handoff`), as above.
+  own checks, and the hand-off views (`make handoff`).
 - Flow stages rebuild by content at fixed thread counts, and a build from
   an empty `build/` repeats the signed layout (`doc/flow.rst`).
 - Spare cells at both levels and the scripted metal-only change, with its
@@ -172,19 +162,18 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
-- The mended design's sign-off: the partition's removal in shift at FF,
-  and the top's timing ECO route (above).
+- The partition's core_clk share in the clock report, the top's netlist
+  simulations after its ECO and the release runs of the mended design
+  (above).
 - A configuration write of `LANE_CTRL` 0 and then 1 in the last two
   cycles of one loop update keeps a pending slip; it needs two
   partition strobes one cycle apart, which the block never issues.
-
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
-- The bench's twelve runs take 57 s at each level, where sign-off
-  advises 40 s.
+- The bench's twelve runs take 57 to 81 s, where sign-off advises 40 s.
 - No metal-only patch that makes a short path and repairs it with a
   group's buffer or delay cell has been run (review finding E5).
-- 17 CRC register bits of the partition rest on random cycles in the
+- 14 registers of the partition's CRC rest on random cycles in the
   equivalence to the RTL (above).
 
 ## Building and testing
