@@ -60,6 +60,48 @@ foreach split $::str_rx_split {
     $round [llength $plain] $offset [llength $gated]]
 }
 
+# core clock: a gate whose flops arrive more than half a buffer stage after
+# the registers' tree's latest flop leaves its leaf of the gates' tree for a
+# buffer of its own beside the leaf's driver. The buffer's entry gate, whose
+# 49 flops lie some 30 um below its leaf, arrived 20 ps after every other
+# register in the sign-off extraction, 271.5 ps inside the partition against
+# the specification's share of 265 ps; a buffer of its own on the first
+# level took 32 ps off its flops at placement.
+set registers_net [[[$block findInst clkbuf_core_registers] findITerm Y] getNet]
+set gates_net [[[$block findInst clkbuf_core_gates] findITerm Y] getNet]
+estimate_parasitics -placement
+report_worst_slack -max
+set registers_latest [str_latest_arrival [lindex [str_clock_loads $registers_net 0] 0]]
+set rehung 0
+set gated_latest 0.0
+foreach gate [lindex [str_clock_loads $gates_net 0] 1] {
+  set clock_pin [$gate findITerm CLK]
+  set flops [lindex [str_clock_loads [[$gate findITerm GCLK] getNet] 1] 0]
+  if { ![llength $flops] } {
+    continue
+  }
+  set latest [str_latest_arrival $flops]
+  set leaf [[str_driver [$clock_pin getNet]] getInst]
+  if { $latest > $registers_latest + 10.0 && [string match BUF* [[$leaf getMaster] getName]]
+       && [[$leaf findITerm A] getNet] != $gates_net } {
+    $clock_pin connect [[$leaf findITerm A] getNet]
+    str_delay_ahead [list $clock_pin] clkbuf_gate_ahead_$rehung
+    utl::info FLW 923 [format "Core clock: gate %s (%d flops, latest %.1f ps) moved to a buffer of its own." \
+      [$gate getName] [llength $flops] $latest]
+    incr rehung
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+foreach gate [lindex [str_clock_loads $gates_net 0] 1] {
+  set flops [lindex [str_clock_loads [[$gate findITerm GCLK] getNet] 1] 0]
+  if { [llength $flops] } {
+    set gated_latest [expr { max($gated_latest, [str_latest_arrival $flops]) }]
+  }
+}
+utl::info FLW 924 [format "Core clock: %d gates moved; latest gated flop %.1f ps, latest register %.1f ps." \
+  $rehung $gated_latest $registers_latest]
+
 # the chains shift on scan_clk, which the tree step deleted: it is made again
 # for the measurement only, and the constraints read after this hook bring
 # it back with the rest
