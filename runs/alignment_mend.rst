@@ -286,6 +286,32 @@ Its mutant draw met both bars with survivors 8 and 105 (analysed in
 release 1.2) and 17, a constant bit inverted in the last stage of lane
 2's pointer synchronizer, not analysed yet.
 
+Mutant 17 makes ``u_lane2.u_buffer.u_pointer_sync`` return its first
+stage, so lane 2's buffer sees the write pointer two core cycles early.
+Its ``lane_ready`` and its release window come two cycles early, and so
+does its overflow. ``test=release_window`` passed with it for two
+reasons. It asked for 16 releasing counts where the interface gives 28,
+and each edge of the common window was set by one lane only, the last
+count by the earliest lane and the first count by the latest, so the
+other six lanes' edges were never reached. Lane 2 was neither. The run
+now moves every lane to the skew that sets an edge before it probes that
+edge one count at a time (108 ns late for the first count, 4 ns for the
+last), and fails when a release point is not 24 or 159 cycles, within
+one, after the lanes' multiblock starts at their rx_clk edges. On the
+design the edges stay at counts 134 and 161, 24.5 and 159.5 cycles. With
+the mutant applied by hand to a scratch copy of the RTL, in lane 2 and
+then in lane 5 alone, the run fails::
+
+   ERROR 16349.000 ns: release_window: with every lane at 4 ns of skew the last count that releases them is 159, whose release point is 157.5 cycles after their multiblock starts at their rx_clk edges, and it must be 159 within one cycle
+
+The earlier bench passed with the same mutant and found the same window,
+counts 134 to 161. The run's simulated time grows from 27.07 to 27.32
+us. The probes end two multiblocks later, and the coefficient writes
+made while the skews move make up one of them. The mutants check was not
+run again. An early pointer does not move the first count, which the
+lanes without the fault set, and no run checks the cycle on which
+overflow is flagged.
+
 ``make flat-timing`` on both runs' netlists and extraction passed in
 both modes at SS and FF (setup +52.4 ps SS and hold +3.3 ps FF on
 core_clk, Gray bus spread 104.8 ps SS against 150). ``make

@@ -2811,7 +2811,11 @@ module diopside_str_tb;
   // count puts the release point a fixed time after the earliest lane's start.
   // While the coefficients are written, each count is probed through
   // ALIGN_STATUS after a core reset, coarsely and then one count at a time at
-  // both edges. The edge counts are then released for real, after a core
+  // both edges. Every lane is moved to the skew that sets an edge before that
+  // edge is probed, because with the lanes spread only the earliest and the
+  // latest lane would reach one. Each edge must lie within one cycle of 24 and
+  // 159 cycles after the multiblock starts reach the lanes' rx_clk edges. The
+  // edge counts are then released for real, after a core
   // reset with every rx reset and new lane delays, and every carrier must
   // start on one cycle from one multiblock start. A count that fails this is
   // an error, and the next count inward is tried. After each common release,
@@ -2820,6 +2824,8 @@ module diopside_str_tb;
   localparam int WINDOW_FIRST = 100;
   localparam int WINDOW_LAST = 228;
   localparam int WINDOW_NEEDED = 16;
+  localparam int TAKEN_FIRST = 24;
+  localparam int TAKEN_LAST = 159;
   localparam real RELOCK_NS = 1200.0;
 
   // a read can wait for a lane write in flight (up to 21 cycles) and takes up
@@ -2866,6 +2872,18 @@ module diopside_str_tb;
   function automatic real window_latency(int count);
     return (sysref_at_pin(0) + real'(count) * period_ns - start_at_pin(0)) / period_ns;
   endfunction
+
+  // cycles from a multiblock start at a skew to the release point of a count
+  function automatic real release_after_start(int count, real skew);
+    return (sysref_at_pin(0) + real'(count + 3) * period_ns - skew) / period_ns;
+  endfunction
+
+  task automatic settle_skews(real skew);
+    foreach (skew_target[n]) begin
+      skew_target[n] = skew;
+    end
+    write_pending_until($realtime + skew_settle_ns());
+  endtask
 
   task automatic window_probe(int count, output logic [7:0] released);
     longint boundary;
@@ -3022,6 +3040,8 @@ module diopside_str_tb;
     int high;
     int good_low;
     int good_high;
+    real edge_low;
+    real edge_high;
     bit trial_released;
     bit good;
     longint boundary;
@@ -3054,6 +3074,7 @@ module diopside_str_tb;
       error($sformatf("release_window: no count from %0d to %0d releases every lane", WINDOW_FIRST, WINDOW_LAST));
       return;
     end
+    settle_skews(SKEW_BASE + WINDOW_SPREAD);
     low = first;
     for (int count = first - 1; count > first - 8; count--) begin
       window_probe(count, released);
@@ -3062,6 +3083,7 @@ module diopside_str_tb;
       end
       low = count;
     end
+    settle_skews(SKEW_BASE);
     high = last;
     for (int count = last + 1; count < last + 8; count++) begin
       window_probe(count, released);
@@ -3071,6 +3093,17 @@ module diopside_str_tb;
       high = count;
     end
     note($sformatf("release_window: the common release takes place at counts %0d to %0d", low, high));
+
+    edge_low = release_after_start(low, SKEW_BASE + WINDOW_SPREAD);
+    edge_high = release_after_start(high, SKEW_BASE);
+    if (edge_low < real'(TAKEN_FIRST - 1) || edge_low > real'(TAKEN_FIRST + 1)) begin
+      error($sformatf("release_window: with every lane at %0.0f ns of skew the first count that releases them is %0d, whose release point is %0.1f cycles after their multiblock starts at their rx_clk edges, and it must be %0d within one cycle",
+                      SKEW_BASE + WINDOW_SPREAD, low, edge_low, TAKEN_FIRST));
+    end
+    if (edge_high < real'(TAKEN_LAST - 1) || edge_high > real'(TAKEN_LAST + 1)) begin
+      error($sformatf("release_window: with every lane at %0.0f ns of skew the last count that releases them is %0d, whose release point is %0.1f cycles after their multiblock starts at their rx_clk edges, and it must be %0d within one cycle",
+                      SKEW_BASE, high, edge_high, TAKEN_LAST));
+    end
 
     write_pending();
     good_low = -1;
