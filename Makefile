@@ -2,10 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
-# the results that sign-off judges: the partition as routed, since it
-# meets timing without its ECO, and the top after its timing ECO and the
-# threshold swaps for slew that follow it
-SIGNED_VARIANT_str_lane = base
+# the results that sign-off judges: the partition after its timing ECO,
+# which repairs hold on the routed extraction, and the top after its timing
+# ECO and the threshold swaps for slew that follow it
+SIGNED_VARIANT_str_lane = eco
 SIGNED_VARIANT_diopside_str = eco_vt
 SIGNED = $(BUILD)/$(1)/results/asap7/$(1)/$(SIGNED_VARIANT_$(1))
 
@@ -92,24 +92,28 @@ str_lane-final: str_lane-route
 
 # one corner a session, or every view gets the slow clock-to-output. The
 # views are files, so the top is rebuilt only when the partition changes.
-# the routed partition by default; ABSTRACT_STAGE=3_place lets the top start early
+# the signed-off partition by default; ABSTRACT_STAGE=3_place lets the top start early
 ABSTRACT = $(BUILD)/str_lane/abstract
 ABSTRACT_STAGE ?= 6_final
-ABSTRACT_AFTER = $(if $(filter 6_final,$(ABSTRACT_STAGE)),finish,place)
-abstract: $(if $(filter 6_final,$(ABSTRACT_STAGE)),str_lane-final,str_lane-place)
+ABSTRACT_FINAL = $(filter 6_final,$(ABSTRACT_STAGE))
+ABSTRACT_AFTER = $(if $(ABSTRACT_FINAL),eco,place)
+ABSTRACT_VARIANT = $(if $(ABSTRACT_FINAL),$(SIGNED_VARIANT_str_lane),base)
+ABSTRACT_LOGS = $(BUILD)/str_lane/logs/asap7/str_lane/$(ABSTRACT_VARIANT)
+abstract: $(if $(ABSTRACT_FINAL),str_lane-eco,str_lane-place)
 	@+$(call stage,str_lane,abstract,--after $(ABSTRACT_AFTER) --setting ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-		--reads flow/common/abstract.tcl --makes 'abstract/*' 'results/asap7/str_lane/base/$(ABSTRACT_STAGE)_abstract.sdc') \
+		--reads flow/common/abstract.tcl --makes 'abstract/*' \
+		'results/asap7/str_lane/$(ABSTRACT_VARIANT)/$(ABSTRACT_STAGE)_abstract.sdc') \
 		$(MAKE) --no-print-directory abstract-views
 
 abstract-views:
-	$(call run,str_lane,flow/common/abstract.tcl,abstract_slow,abstract) \
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_slow,abstract) FLOW_VARIANT=$(ABSTRACT_VARIANT) \
 		STAGE=$(ABSTRACT_STAGE) CORNERS=slow ABSTRACT_DIR=$(ABSTRACT)
-	$(call run,str_lane,flow/common/abstract.tcl,abstract_fast,abstract) \
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_fast,abstract) FLOW_VARIANT=$(ABSTRACT_VARIANT) \
 		STAGE=$(ABSTRACT_STAGE) CORNERS=fast ABSTRACT_DIR=$(ABSTRACT)
-	$(call run,str_lane,flow/common/abstract.tcl,abstract_typical,abstract) \
+	$(call run,str_lane,flow/common/abstract.tcl,abstract_typical,abstract) FLOW_VARIANT=$(ABSTRACT_VARIANT) \
 		STAGE=$(ABSTRACT_STAGE) CORNERS=typical ABSTRACT_DIR=$(ABSTRACT)
-	grep -q '^\[INFO FLW-0906\] Abstract of $(ABSTRACT_STAGE) at fast' $(call LOGS,str_lane)/abstract_fast.log
-	grep -q '^\[INFO FLW-0906\] Abstract of $(ABSTRACT_STAGE) at typical' $(call LOGS,str_lane)/abstract_typical.log
+	grep -q '^\[INFO FLW-0906\] Abstract of $(ABSTRACT_STAGE) at fast' $(ABSTRACT_LOGS)/abstract_fast.log
+	grep -q '^\[INFO FLW-0906\] Abstract of $(ABSTRACT_STAGE) at typical' $(ABSTRACT_LOGS)/abstract_typical.log
 
 # top
 diopside_str-synth: abstract $(BUILD)/diopside_str/flow.sdc

@@ -3,8 +3,8 @@ design = "designs/str_lane.json"
 
 [files]
 synth = "build/str_lane/results/asap7/str_lane/base/1_2_yosys.v"
-odb = "build/str_lane/results/asap7/str_lane/base/6_final.odb"
-gds = "build/str_lane/results/asap7/str_lane/base/6_final.gds"
+odb = "build/str_lane/results/asap7/str_lane/eco/6_final.odb"
+gds = "build/str_lane/results/asap7/str_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
