@@ -155,8 +155,9 @@ diopside_str-route: diopside_str-grt
 diopside_str-final: diopside_str-route
 	@+$(call stage,diopside_str,finish) $(call orfs,diopside_str,finish) finish
 
+# the partition's own margins, whatever the top's ECO passes down
 str_lane-eco:
-	@+$(MAKE) --no-print-directory eco LEVEL=str_lane
+	@+$(MAKE) --no-print-directory eco LEVEL=str_lane ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8
 # the top's ECO repairs setup below 30 ps. The top rebuilt on the aligned
 # RAM row left routing at +5.7 ps on a ctl_clk to core_clk path through
 # hold buffers that shift and functional paths share. The margin covers

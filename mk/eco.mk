@@ -26,12 +26,14 @@ eco_session = $(call run,$(LEVEL),flow/common/eco.tcl,eco_$(1),eco) FLOW_VARIANT
 eco_passed = grep -q '^\[INFO FLW-0940\] ECO at $(1):' $(ECO_LOGS)/eco_$(1).log
 
 # each session reads the routed level's parasitics, and the fast one also
-# routes what both changed
+# routes what both changed. The partition's views write their constraints
+# beside its ECO's results, so the stage owns only its own files.
 eco: $(LEVEL)-final
 	@+$(call stage,$(LEVEL),eco,--after finish --setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		--setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		--reads flow/common/eco.tcl flow/common/keep_wires.tcl $(ECO_PARASITICS) $(ECO_SDC) \
-		--makes 'results/asap7/$(LEVEL)/$(ECO_VARIANT)/*') $(MAKE) --no-print-directory eco-sessions
+		--makes $(foreach files,5_eco_* 6_1_* 6_final.*,'results/asap7/$(LEVEL)/$(ECO_VARIANT)/$(files)')) \
+		$(MAKE) --no-print-directory eco-sessions
 
 eco-sessions:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
