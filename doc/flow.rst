@@ -5,12 +5,12 @@ Both levels are built by OpenROAD-flow-scripts (``/opt/orfs/flow``) from
 the repository's ``Makefile``, each with the settings of its own
 ``flow/LEVEL/config.mk`` and its results under ``build/LEVEL/``. The
 partition ``str_lane`` is built from RTL through GDS, and its LEF and
-Liberty views are then written from the routed database. The top
-``diopside_str`` is synthesized and laid out on those views, and its
-timing ECO and threshold ECO follow as flow variants of their own.
-Sign-off judges the partition as routed (variant ``base``), since it
-meets timing without an ECO, and the top after both ECOs (variant
-``eco_vt``).
+Liberty views are then written from the database after its timing ECO.
+The top ``diopside_str`` is synthesized and laid out on those views, and
+its timing ECO and threshold ECO follow as flow variants of their own.
+Sign-off judges the partition after its timing ECO (variant ``eco``),
+which repairs hold on the routed extraction, and the top after both ECOs
+(variant ``eco_vt``).
 
 Make targets
 ------------
@@ -31,15 +31,17 @@ builds the stages before it.
        ``build/str_lane/``
    * - ``make abstract``
      - the partition's LEF and slow, fast and typical Liberty views, each
-       from a session of its own, from the routed database
-       (``ABSTRACT_STAGE=3_place`` or ``5_1_grt`` for an early top)
+       from a session of its own, from the database after its timing ECO
+       (``make str_lane-eco``), or from the placed one with
+       ``ABSTRACT_STAGE=3_place`` for an early top
    * - ``make diopside_str-final``
      - the top through GDS on the partition's views
    * - ``make eco LEVEL=...``, ``make eco-vt LEVEL=...``
      - a timing ECO on a routed level, a corner a session on the flow's
        extraction, as a flow variant of its own, and after it the
-       threshold ECO for slew. ``make diopside_str-eco`` runs both on the
-       top
+       threshold ECO for slew. ``make str_lane-eco`` runs the first on the
+       partition with its own margins, ``make diopside_str-eco`` both on
+       the top
    * - ``make release-copy LEVEL=...``
      - a copy of a level's signed results in ``build/release/LEVEL/``,
        from which metal-only changes start (see Metal-only changes)
@@ -53,7 +55,7 @@ builds the stages before it.
      - GDS, netlist, SPEF, SDC of both modes, pin files, LEF and Liberty
        of both levels in ``build/handoff/``
    * - ``make signoff``
-     - every level from a clean checkout with the top's ECOs, ``signoff
+     - every level from a clean checkout with the ECOs, ``signoff
        run`` on both levels and the own checks (see Sign-off build)
    * - ``make check-scan``, ``make check-xprop``
      - scan shift through every chain, and the four-state reset
@@ -190,10 +192,10 @@ the next plain run redoes it at the fixed count.
 Sign-off build
 --------------
 
-``make signoff`` rebuilds every level from RTL to GDS with the top's
-ECOs, runs ``signoff run`` on both levels and then the project's own
+``make signoff`` rebuilds every level from RTL to GDS with the ECOs of
+both levels, runs ``signoff run`` on both levels and then the project's own
 checks. It first empties ``build/signoff_logs/`` and builds the partition
-through its views (``make abstract``), then runs in three phases so that
+through its ECO and views (``make abstract``), then runs in three phases so that
 the machine stays busy.
 
 .. list-table::
@@ -395,8 +397,9 @@ the flow variant ``metal_<patch>``::
   make metal LEVEL=str_lane PATCH=eco/str_lane/trial.patch
 
 The stage starts from ``build/release/LEVEL/6_final.odb``, which ``make
-release-copy`` writes once from the signed results (``base`` for the
-partition, ``eco_vt`` for the top) together with their SDC, SPEF, GDS
+release-copy`` writes once from the signed results (``eco`` for the
+partition, ``eco_vt`` for the top; release 1.2 signed the partition as
+routed, ``base``) together with their SDC, SPEF, GDS
 and netlist. The copy is never replaced by a later build, and ``make
 metal`` stops when the signed database differs from it. The stage adds,
 removes, moves and resizes no cell. It compares every instance's master,

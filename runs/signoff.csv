@@ -17,17 +17,17 @@ diopside_str,timed_endpoints,12342
 diopside_str,wire_length_um,363049
 str_lane,bench_carrier_msps,250
 str_lane,bench_cycles,1416
-str_lane,cell_area_um2,6682.6
+str_lane,cell_area_um2,6699.63
 str_lane,core_area_um2,11202.1
 str_lane,die_area_um2,11664
 str_lane,die_aspect,1
 str_lane,excepted_endpoints,150
 str_lane,exceptions,18
-str_lane,hold_slack_ns,0.000469
+str_lane,hold_slack_ns,0.007711
 str_lane,max_delays_ns,3.1
 str_lane,period_ns,1
-str_lane,power_mw,15.3108
-str_lane,setup_slack_ns,0.055274
+str_lane,power_mw,15.3277
+str_lane,setup_slack_ns,0.044685
 str_lane,synth_cells,43029
 str_lane,timed_endpoints,30178
-str_lane,wire_length_um,193087
+str_lane,wire_length_um,194625
