@@ -358,3 +358,120 @@ made.
    * - power, workload TT
      - 346.4 mW
      - 347.9 mW
+
+Partition clock share and hold ECO
+----------------------------------
+
+A timing session on the partition's sign-off extraction at SS (the
+netlist and SPEF of the run at commit 3b9f63e) found the latest core_clk
+registers to be the 49 flops of ``u_buffer.entry_q``, 269 to 279 ps
+after the partition pin, 20 ps after every other register (the next are
+coefficient words at 259.5 ps). Their gate ``u_buffer.u_entry_gate``
+lay 30 um below its leaf buffer of the gates' tree, which also drives 12
+coefficient word gates at 53 ps of slew, and it drives one buffer among
+its flops, which spread over 24 by 34 um::
+
+   13 27.7 53.1 47.4 1137.5 ^ clkbuf_4_0_0_clkbuf_core_gates_net/Y (BUFx8_ASAP7_75t_L)
+    1  4.5 26.2 47.8 1185.3 ^ u_buffer.u_entry_gate.u_icg/GCLK (ICGx4_ASAP7_75t_R)
+   49 37.9 41.5 33.7 1219.0 ^ clkbuf_gate_41/Y (BUFx16f_ASAP7_75t_L)
+
+After the tree, a gate whose flops arrive more than 10 ps after the
+registers' tree's latest flop now leaves its leaf for a buffer of its
+own beside the first-level buffer above that leaf (commit 6d1ae11).
+Four placements of that buffer were compared on the tree step's
+database before the change (at the first level directly, beside the
+gate as BUFx4f or BUFx8, and beside the first-level buffer as BUFx4f).
+The last moved the entry flops least, by 32 ps, into the span of the
+other registers. In the rebuild from the tree
+step only the entry gate moved::
+
+   [INFO FLW-0923] Core clock: gate u_buffer.u_entry_gate.u_icg (49 flops, latest 289.5 ps) moved to a buffer of its own.
+   [INFO FLW-0924] Core clock: 1 gates moved; latest gated flop 265.4 ps, latest register 273.8 ps.
+
+On the routed partition's extraction the entry flops arrive at 236.7 ps
+and the latest register is a coefficient word at 259.4 ps. The
+partition's sign-off run with ``--record`` on that build then failed
+hold at FF by 1.2 ps on one scan link timed in functional mode,
+``u_line_32.line[16][8]`` to ``g_word[53].value[11]/SI``, which joins a
+flop of the registers' tree to one behind a coefficient word's gate
+26 ps later with no cell between. The flow repairs hold with 5 ps of
+margin on global-route parasitics, so the run was stopped and the
+partition now takes the timing ECO (``make str_lane-eco``, setup margin
+5 ps, hold margin 8 ps) on its routed extraction, as the top does, and
+its views, its sign-off and the top's GDS come from the ECO's results
+(commits bd7aa8a and 67b516c)::
+
+   [INFO FLW-0940] ECO at slow: hold 4.7 to 11.7 ps, setup 58.2 to 58.2 ps by estimate, 1 cells added, 0 resized, 2 nets left for routing.
+   [INFO FLW-0940] ECO at fast: hold -7.4 to -0.2 ps, setup 215.0 to 204.9 ps, 196 cells added, 0 resized, 392 nets changed, 0 routing violations.
+
+The ECO reads the flow's constraints, which leave scan_en free and aim
+repair beyond some port budgets, so its own figures are lower than
+sign-off's. The ECO's stage first claimed every file in its results
+folder, including the constraints that the views write there, and ran
+again once the views were written. It now owns only its own files.
+
+``signoff run signoff/str_lane.toml --record`` at commit 67b516c gave
+SIGNOFF PASS with 27 checks::
+
+   PASS  slack    setup/func/SS: 0.056962 ns, cfg_wdata[14] to u_regs.wdata_q[14]$_DFF_P_/D
+   PASS  slack    output_setup/func/SS: 0.044685 ns, u_datapath.u_burst_reader.car_q[8]$_SDFFE_PN0P_/QN to car_q[8]
+   PASS  slack    hold/func/FF: 0.007711 ns, u_datapath.u_bin_multiply.read_bin[0]$_SDFFE_PP0P_/QN to u_datapath.u_transform.u_stage_32.g_twiddle.u_twiddle.g_general.u_sine_cosine...
+   PASS  slack    removal/shift/FF: 0.008905 ns, u_buffer.write_enable$_SDFFE_PP0P_/QN to u_buffer.u_write_reset_sync.chain[0]$_DFF_PN0_/RESETN
+   PASS  clocks   slew/func/TT: 58.23 ps (at most 60), u_buffer.g_entry[16].entry[36]$_DFF_P_/CLK; 0 of 7358 pins over
+   PASS  ir       drop/VDD: 0.24986 %, drop/VSS: 0.26871 %
+
+Its mutant draw met both bars with survivors 21 and 25 (as before), the
+gate simulation passed 24 of 24, DRC ran on 36 of 121 windows and 12 of
+22,602 equivalence points rest on random cycles. ``make check-targets
+LEVEL=str_lane`` passes (59.8% utilization, 0% SLVT, M5), as does the
+spare report (516 spares, none used). The scan shift simulation
+(``scripts/scan_shift.py``) and the four-state reset simulation
+(``scripts/reset_xprop.py``) of the ECO's netlist pass: eight chains of
+918 flops in 1,900 shift cycles, and no control output unknown after
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Reset margin (3b9f63e)
+     - Entry gate and ECO (67b516c)
+   * - setup SS, worst of modes
+     - +55.3 ps
+     - +44.7 ps (output ``car_q[8]``)
+   * - hold, worst of func
+     - +0.47 ps (FF)
+     - +7.7 ps (FF)
+   * - removal, shift FF
+     - +11.0 ps
+     - +8.9 ps
+   * - clock slew TT
+     - 57.7 ps
+     - 58.2 ps
+   * - core_clk inside the partition, flat SS
+     - 271.5 ps
+     - 251.6 ps (top of acb57ce)
+   * - cells placed, cell area
+     - 45,607, 6,683 um2
+     - 45,840, 6,700 um2
+   * - power, workload TT
+     - 15.31 mW
+     - 15.33 mW
+
+The views changed with the ECO: hold buffers on output paths moved some
+fast clock-to-output arcs by up to 12.6 ps (228.3 to 241.0 ps at the
+first load), so the top is laid out again on them.
+
+``make clock-report`` on the partition after its ECO (``LANE_DB``, the
+flow's extraction) with the top of the sign-off run at commit acb57ce,
+built on the earlier partition views, passes. It reads the partition's
+share at 251.6 ps against 265 (271.5 before), and the whole insertion
+and skew fall with it::
+
+   clock             lane0_core_clk_inside                  251.6     159.5       <= 265  pass
+   clock             core_clk_insertion                     546.5     356.4       <= 595  pass
+   clock             core_clk_skew                           61.0      38.8       <= 100  pass
+
+That top is not the one that the current partition views will give, so
+this is no sign-off of the block. The top's rebuild on the new views
+had reached detailed routing when this record was written.

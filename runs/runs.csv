@@ -67,3 +67,5 @@ mend_top_eco,diopside_str,d0af79d,eco,,,,,104,,,,40,alignment_mend.rst
 margin_lane,str_lane,3b9f63e,6_final,55.3,0.0,0.5,,0,45607,6683,59.7,74,alignment_mend.rst
 margin_top_route,diopside_str,5f73453,5_2_route,,,,0,0,,,,95,alignment_mend.rst
 margin_top_signoff,diopside_str,acb57ce,6_final,52.4,0.0,8.9,,0,,1095,1.6,,alignment_mend.rst
+gate_lane_signoff,str_lane,6d1ae11,6_final,,,-1.2,,,,,,,alignment_mend.rst
+gate_lane_eco,str_lane,67b516c,eco,44.7,0.0,7.7,,0,45840,6700,59.8,40,alignment_mend.rst

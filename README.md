@@ -15,39 +15,46 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 The top of the current RTL, 937.44 x 187.92 um, with the eight
 partitions along the north edge, each lane's four RAMs beneath them under
 one top line and the top's logic in the band along the south edge (after
-its timing and threshold ECOs, built at commit 5f73453). The routed
-partition is shown in
+its timing and threshold ECOs, built at commit 5f73453 on the partition
+before its entry gate move and ECO). The routed partition of that build
+is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Targets and results
 
-Figures are those of the current RTL, both levels built from an empty
-build folder: `signoff run signoff/str_lane.toml --record` at commit
-3b9f63e and `signoff run signoff/diopside_str.toml --record` at commit
-acb57ce, and `make flat-timing`, `make clock-report` and `make
-check-targets LEVEL=both` on those runs' netlists and extraction
-(`runs/alignment_mend.rst`). Figures that rest on the SRAMs'
-typical-only model are estimates. `doc/reports/` holds excerpts of these
-runs: the worst setup and hold path of each path group by mode and level,
-the flat timing report and the clock report.
+Partition figures are those of `signoff run signoff/str_lane.toml
+--record` at commit 67b516c, on the partition with its entry gate on a
+clock buffer of its own and after its timing ECO, and of `make
+check-targets LEVEL=str_lane` on it. Top and flat figures are those of
+`signoff run signoff/diopside_str.toml --record` at commit acb57ce and of
+`make flat-timing` and `make clock-report` on that run and the
+partition's run at commit 3b9f63e: that top was built on the partition
+before the move and the ECO, whose views have since changed, so they are
+not figures of the current design and the top is being rebuilt
+(`runs/alignment_mend.rst`). The partition's share of the clock report
+is also given with the current partition under that top. Figures that
+rest on the SRAMs' typical-only model are estimates. `doc/reports/`
+holds excerpts of the runs at 3b9f63e and acb57ce: the worst setup and
+hold path of each path group by mode and level, the flat timing report
+and the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Carrier output rate | at least 250 MS/s | 250.0 MS/s | bench `test=workload` |
 | Exit criterion 3: first samples on one core cycle | 10 resets, skews up to 100 ns | passes | bench `test=align` |
 | Coverage, lines and branches | 90% | 100% and 100%, both levels | both sign-off runs |
-| Partition cells | 29,000 planned | 43,029 at synthesis, 45,607 placed (516 spares) | lane sign-off, `make check-targets` |
-| Partition utilization | 58 +/- 4% | 59.7% | `make check-targets` |
+| Partition cells | 29,000 planned | 43,029 at synthesis, 45,840 placed (516 spares) | lane sign-off, `make check-targets` |
+| Partition utilization | 58 +/- 4% | 59.8% | `make check-targets` |
 | Partition outline | square, at most 11,800 um2 | 108.00 um square, 11,664 um2 | lane sign-off goals |
 | Block outline | 4.75 to 5.25:1, at most 178,000 um2 | 937.44 x 187.92 um, 4.99:1, 176,164 um2 | top sign-off goals |
-| Partition setup, SS | 0 | +55.3 ps (func), +2,462 ps (shift) | lane sign-off |
-| Partition hold, SS / TT / FF | 0 | +6.2 / +3.4 / +0.5 ps (func and shift) | lane sign-off |
-| Partition clock slew, TT | 60 ps | 57.7 ps | lane sign-off |
-| Top setup, SS | 0 | +52.4 ps (func), +2,519 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF | 0 | +8.9 / +13.5 / +14.7 ps (func), +14.7 ps FF (shift) | top sign-off |
-| Top clock slew, TT | 60 ps | 52.7 ps | top sign-off |
+| Partition setup, SS | 0 | +44.7 ps (func, output `car_q[8]`) | lane sign-off |
+| Partition hold, SS / TT / FF | 0 | +20.7 / +14.1 / +7.7 ps (func), removal +8.9 ps FF (shift) | lane sign-off |
+| Partition clock slew, TT | 60 ps | 58.2 ps | lane sign-off |
+| Top setup, SS (top of acb57ce) | 0 | +52.4 ps (func), +2,519 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF (top of acb57ce) | 0 | +8.9 / +13.5 / +14.7 ps (func), +14.7 ps FF (shift) | top sign-off |
+| Top clock slew, TT (top of acb57ce) | 60 ps | 52.7 ps | top sign-off |
 | core_clk, block pin to partition pins, flat SS | 300 ps | 291.2 to 294.9 ps | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | **271.5 ps, missed** | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | 251.6 ps with the current partition under the top of acb57ce (271.5 ps, missed, on the signed pair) | `make clock-report` |
 | core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.4 ps, skew 76.8 ps (42.1 ps FF) | `make clock-report` |
 | ctl_clk insertion, SS | 714 ps | 541.7 ps | `make clock-report` |
 | rx_clk insertion and skew, SS | 350 ps, 80 ps | 255.6 to 256.3 ps, 12.9 ps | `make clock-report` |
@@ -55,8 +62,8 @@ the flat timing report and the clock report.
 | Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 104.8 / 54.7 ps, 137.2 / 70.7 ps | `make flat-timing` |
 | Entry data bound, SS / FF | 1.5 ns | 232.1 / 117.9 ps | `make flat-timing` |
 | Shift hold between levels, SS / FF | 0 | at least 121.5 / 58.3 ps | `make flat-timing` |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.271% partition, 0.616% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.31 mW a partition, 347.9 mW the block with its RAMs (estimate) | lane and top sign-off |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.269% partition, 0.616% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.33 mW a partition, 347.9 mW the block with its RAMs (estimate) | lane and top sign-off |
 | DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 358 of 1,786 top; LVS traces metal to cell pins, no device deck) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
@@ -76,29 +83,30 @@ Each fault has a test that fails on release 1.2's RTL and passes now
 `release_sysref` and `release_window`). The documents describe the
 mended design.
 
-Both levels of the mended design were built from an empty build folder
-and pass sign-off: SIGNOFF PASS for the partition `str_lane` (27 checks,
-commit 3b9f63e) and for the top `diopside_str` (29 checks, commit
-acb57ce), each run writing its record (`runs/signoff.csv`). Flat timing
-of both levels in both modes at SS and FF passes, with every Gray bus
-and scan link, as do the targets, the spare reports and the hand-off
-views' SDC checks. The mended design is not yet a release, for these
-reasons:
+The partition `str_lane` of the mended design is signed off: SIGNOFF
+PASS, 27 checks, at commit 67b516c, with its record (`runs/signoff.csv`),
+its targets, its spare report and its scan shift and four-state reset
+simulations. Two changes came after the first sign-off of the mended RTL.
+The buffer's entry gate, whose 49 flops arrived 20 ps after every other
+register and set the partition's clock share at 271.5 ps against 265, is
+moved to a clock buffer of its own after the tree. The partition now
+takes a timing ECO on its routed extraction, as the top does, since
+sign-off then read hold -1.2 ps at FF on one scan link, and its views,
+sign-off and GDS come from the ECO's results.
 
-- The clock report reads core_clk from each partition's pin to its
-  latest register at 271.5 ps at flat SS, against the specification's
-  share of 265 ps (261.8 ps in release 1.2). The whole insertion (566.4
-  ps against 595) and the trunk share pass. The partition's tree gained a
-  buffer under every clock gate of more than 12 flops to meet the clock
-  slew limit (commit cb6856b), which is the likely cause.
-- The scan shift and four-state reset simulations passed on the top's
-  routed netlist before its timing ECO, not on the netlist after it.
-- Neither level has had a `--release` sign-off run.
+The top `diopside_str` is not signed off on this partition. Its last
+sign-off (SIGNOFF PASS, 29 checks, commit acb57ce) judged a top built on
+the earlier partition views, and the ECO changed the views, so the top
+is being laid out again on them. The mended design is therefore not yet
+a release, for these reasons:
 
-Commit 60ab1c2 added three timed rx resets to `test=reset_rx` after the
-partition's sign-off run, to catch a surviving mutant. The partition's
-design, bench, coverage, gate simulation and mutant checks were run again
-on that bench (commit f006636) and pass; the top's sign-off run used it.
+- The top's rebuild, its ECOs and its sign-off, with flat timing, the
+  clock report on both signed levels, the scan shift and reset
+  simulations of its final netlist, targets, spare report and hand-off.
+  With the current partition under the top of acb57ce the clock report
+  passes, the partition's share at 251.6 ps.
+- Neither level has a `--release` sign-off run of the mended design on
+  record here.
 
 The metal-only trial patches in `eco/` apply to release 1.2's
 databases. They were run at commit 62ea84f on the databases of `make
@@ -134,9 +142,9 @@ What the checks judge: LVS on this kit traces the GDS's metal and vias
 to cell pins and ports and extracts no device; DRC runs the flow's
 KLayout deck on sign-off's sampled windows and leaves out the rules that
 stock blocks also break; the partition's netlist is proved equal to the
-RTL except 14 registers of the CRC whose XOR cones need more SAT
-conflicts than the check allows, and which rest on 64 random runs of
-20,000 cycles with 0 differences (`doc/integration.rst`, "What the
+RTL except 12 registers of the CRC whose XOR cones need more SAT
+conflicts than the check allows, and which rest on 20,000 random cycles
+in the record run at commit 67b516c (`doc/integration.rst`, "What the
 sign-off checks judge").
 
 Release 1.1 (commit f686f4c) and release 1.0 (commit ac8e4f3) stay
@@ -150,7 +158,7 @@ Closed:
   bit against the model at both levels, lines and branches are covered
   and the mutant draws meet their bars. Review findings F2 and F3 are
   tested, and exit criterion 3 (`test=align`) passes on RTL.
-- Both levels of the current RTL through GDS and signed off (above).
+- The partition of the current RTL through GDS and signed off (above).
 - Release 1.2: both levels through GDS, signed off with the project's
   own checks, and the hand-off views (`make handoff`).
 - Flow stages rebuild by content at fixed thread counts, and a build from
@@ -162,9 +170,9 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
-- The partition's core_clk share in the clock report, the top's netlist
-  simulations after its ECO and the release runs of the mended design
-  (above).
+- The top's rebuild and sign-off on the current partition, its netlist
+  simulations after its ECO, the clock report on both signed levels and
+  the release runs of the mended design (above).
 - A configuration write of `LANE_CTRL` 0 and then 1 in the last two
   cycles of one loop update keeps a pending slip; it needs two
   partition strobes one cycle apart, which the block never issues.
@@ -173,7 +181,7 @@ Open (each listed in `signoff/pending` with its figures):
 - The bench's twelve runs take 57 to 81 s, where sign-off advises 40 s.
 - No metal-only patch that makes a short path and repairs it with a
   group's buffer or delay cell has been run (review finding E5).
-- 14 registers of the partition's CRC rest on random cycles in the
+- 12 registers of the partition's CRC rest on random cycles in the
   equivalence to the RTL (above).
 
 ## Building and testing
