@@ -474,4 +474,8 @@ and skew fall with it::
 
 That top is not the one that the current partition views will give, so
 this is no sign-off of the block. The top's rebuild on the new views
-had reached detailed routing when this record was written.
+(commit e25ff84) routed with 0 violations, and its timing ECO's slow
+session read setup +13.2 ps and hold -13.6 ps at SS on the flow's
+extraction and added 30 cells; the fast session was still running when
+this record was written. A ``--release`` run of the partition at commit
+240f557 had passed 24 checks and had not finished.
