@@ -193,6 +193,13 @@ south-edge pin capacity, SRAM boundary timing with the derate of the
 typical view, the release and reset hops, the port budgets, and the IR,
 SLVT and layer split.
 
+The release window at 16 entries did not hold: with 108 ns of lane
+spread, release 1.2 released all eight lanes from one multiblock at only
+7 settings of ``RELEASE_COUNT``. With the buffer's margins around a
+rewritten multiblock start and the 13 cycles from a start entry's write
+to a usable release counted, ``EB_DEPTH`` is now 20, which gives 28
+settings (specification, "Crossings and alignment").
+
 Review of the outline and clock-budget change
 ---------------------------------------------
 

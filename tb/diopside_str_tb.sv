@@ -677,9 +677,11 @@ module diopside_str_tb;
     end
   endtask
 
-  // the release window rests on latencies that the interface leaves free, so
-  // it is measured: with every lane at one skew, the counts that release
-  // form one arc [low, high) of the multiblock.
+  // bring-up measures the release window rather than taking it from the
+  // interface, so that a moved edge fails release_window, which checks both
+  // edges against the interface, and not every run: with every lane at one
+  // skew, the RELEASE_COUNT settings that release form one arc [low, high)
+  // of the multiblock.
   task automatic find_release_window(int resolution, bit find_high);
     bit probe [4];
     int rising;
@@ -743,7 +745,7 @@ module diopside_str_tb;
     if (release_high < release_low) begin
       release_high += MULTIBLOCK_CYCLES;
     end
-    note($sformatf("release window with equal skews: counts %0d to %0d, %0d cycles", release_low, release_high - 1,
+    note($sformatf("release window with equal skews: RELEASE_COUNT %0d to %0d, %0d settings", release_low, release_high - 1,
                    release_high - release_low));
   endtask
 
