@@ -13,24 +13,26 @@ divided from core_clk inside the block.
 
 Both levels pass sign-off in release runs (``signoff run --release``,
 SIGNOFF PASS with 28 checks for the partition and 30 for the block, both
-records compared). Both runs come from one ``make signoff`` on a clean
-checkout of commit 6b66d02, which is release 1.2
-(``runs/spare_release.rst``). That run kept the build folder of the
-first build of release 1.2, and every stage was current except the
-block's two ECOs, which ran again. Flat timing, the clock report, scan
-shift, four-state reset, the targets, the spare reports and the hand-off
-checks passed in the same run, and the target exited 0, so no figure of
-either level is missed. The sign-off, flat timing and clock figures
-below come from that ``make signoff``, and the places of pins and macros
-are those of its routed database. Release 1.2 is release 1.1 (commit
-f686f4c) with spare cells at both levels, rebuilt from placement.
-
-The current RTL mends release 1.2's faults in lane alignment and the
-Gardner loop, and its layouts are not yet signed off. The mend moves the
-outlines (partition 108.00 um square, block 937.44 x 187.92 um), the
-scan chain counts and the release latencies (Diopside-STR interface,
-section "Lane alignment and release"). The other figures in these notes
-are those of release 1.2 until the mended design is signed off.
+records compared 18 of 18) on the layouts of the design that mends
+release 1.2's faults in lane alignment and the Gardner loop
+(``runs/alignment_mend.rst``). That design is not yet a release: a
+write of ``LANE_CTRL`` 0 and then 1 taken within one loop update keeps
+tau and the pending slip, which the partition's RTL must still mend and
+its layout take, and no ``make signoff`` from a clean checkout with
+release runs has been run on it. The partition's release run is of commit
+fee8bc6 and the block's of commit 85b7250, and the sign-off record runs
+of commits 67b516c (partition) and fee8bc6 (block) gave SIGNOFF PASS
+with 27 and 29 checks. Flat timing, the clock report, scan shift,
+four-state reset, the targets, the spare reports and the hand-off checks
+passed on the same databases, so no figure of either level is missed.
+These runs were made one by one on a kept build folder, not as one
+``make signoff``. The sign-off, flat timing and clock figures below come
+from the record runs and ``make flat-timing`` and ``make clock-report``
+on them, and the places of pins and macros are those of the block's
+routed database. Against release 1.2 the mend moves the outlines
+(partition 108.00 um square, block 937.44 x 187.92 um), the scan chain
+counts and the release latencies (Diopside-STR interface, section "Lane
+alignment and release").
 
 The partition's stage keys are those of release 1.0 (commit ac8e4f3,
 ``runs/clean_build_signoff.rst``), and the block's floorplan differs
@@ -49,26 +51,26 @@ Outline and layers
      - Value
      - Source
    * - Block outline
-     - 920.16 x 183.60 um, 168,941 um2, aspect 5.01. The goals are at
+     - 937.44 x 187.92 um, 176,164 um2, aspect 4.99. The goals are at
        most 178,000 um2 and an aspect of 4.75 to 5.25
-     - block sign-off of release 1.2, ``runs/spare_release.rst``
+     - block sign-off of the mended design, ``runs/alignment_mend.rst``
    * - Partition outline
-     - 105.84 um square, 11,202 um2
-     - partition sign-off of release 1.2, ``runs/spare_release.rst``
+     - 108.00 um square, 11,664 um2
+     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
    * - Partition places
-     - lower left corner of ``u_laneN`` at x = 10.8 + 114.48 N um,
-       y = 75.6 um, all in orientation R0
-     - routed database of release 1.2, as of release 1.1
+     - lower left corner of ``u_laneN`` at x = 10.8 + 116.64 N um,
+       y = 77.76 um, all in orientation R0
+     - routed database of the mended design
    * - SRAM row
      - four macros a lane, all in orientation R0. The 128x64 macros span
-       y = 36.72 to 70.32 um and the 64x64 macros (``u_dlyN``) y = 41.04
-       to 69.04 um. Every RAM is snapped down on the 2.16 um grid from one
+       y = 38.88 to 72.48 um and the 64x64 macros (``u_dlyN``) y = 43.20
+       to 71.20 um. Every RAM is snapped down on the 2.16 um grid from one
        top line (the lowest of the RAMs' own top edges), so the tops of
        the 64x64 macros stand 1.28 um under the line and their halo
        leaves the channel rows under the partitions. The west edges of
-       ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and ``u_outN`` lie 32.832,
-       50.112, 67.392 and 84.672 um east of the west edge of ``u_laneN``
-     - routed database of release 1.2, as of release 1.1
+       ``u_ovlN``, ``u_dlyN``, ``u_spcN`` and ``u_outN`` lie 34.56,
+       51.84, 69.12 and 86.40 um east of the west edge of ``u_laneN``
+     - routed database of the mended design
    * - Routing and obstruction
      - M1 to M7. The LEF obstructs M1 to M7 over the whole outline
      - hand-off LEF
@@ -82,8 +84,8 @@ Pins
 ----
 
 All 961 signal pins lie on the south edge on M5, each 0.024 um wide and
-0.192 um deep, on a pitch of 0.144 um or more. The places below are
-those of the routed database of release 1.2 (as of release 1.1), from
+0.192 um deep, on a pitch of 0.192 um or more. The places below are
+those of the routed database of the mended design, from
 which ``make handoff`` writes ``diopside_str_pins.csv`` with every pin's exact place.
 From west to east the groups are as follows.
 
@@ -97,54 +99,54 @@ From west to east the groups are as follows.
      - Order within the group
    * - lane input N, N = 0 to 3
      - 68
-     - 10.96 + 114.48 N to 34.81 + 114.48 N
+     - 10.99 + 116.64 N to 36.55 + 116.64 N
      - ``rxN_rst_n``, ``rxN_data[0]`` to ``[32]``, ``rxN_clk``,
        ``rxN_data[33]`` to ``[65]``
    * - carrier output N, N = 0 to 2
      - 34
-     - 104.32 + 114.48 N to 116.46 + 114.48 N
+     - 106.03 + 116.64 N to 118.63 + 116.64 N
      - ``carN_valid``, ``carN_sym``, ``carN_i[0]`` to ``[15]``,
        ``carN_q[0]`` to ``[15]``
    * - carrier output 3
      - 34
-     - 447.66 to 453.71
+     - 455.86 to 462.22
      - as above
    * - core
      - 4
-     - 453.90 to 454.43
+     - 462.38 to 462.98
      - ``core_clk``, ``core_rst_n``, ``sysref``, ``ctl_phase``
    * - AXI4-Lite
      - 122
-     - 454.62 to 476.84
+     - 463.15 to 486.46
      - ``s_axi_aresetn`` to ``s_axi_rready`` in the order of the block
        port table of Diopside-STR interface, each bus from bit 0, then
        ``irq``
    * - test
      - 19
-     - 477.04 to 480.35
+     - 486.62 to 490.10
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
        ``[7]``, ``scan_out[0]`` to ``[7]``
    * - lane input 4
      - 68
-     - 480.54 to 492.83
+     - 490.27 to 503.21
      - as lane input 0
    * - carrier output N, lane input N+1, N = 4 to 6, and carrier output 7
      - 34, 68
-     - as lanes 0 to 3, shifted by 114.48 um a lane
+     - as lanes 0 to 3, shifted by 116.64 um a lane
      - as above
 
 Within the other lane and carrier groups the pins stand 0.336 to 0.384 um
 apart. The groups from carrier output 3 to lane input 4 are packed at
-0.144 to 0.192 um to fit the middle of the edge. The order is set by the
+0.192 to 0.240 um to fit the middle of the edge. The order is set by the
 block's floorplan script.
 
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are pins on M7, 170 straps each, 0.544 um wide on a
+``VDD`` and ``VSS`` are pins on M7, 173 straps each, 0.544 um wide on a
 5.4 um pitch and running the height of the core. The chip connects them
 from M8. The grid beneath them is as follows, as it stands in the routed
-database of release 1.2 (as of release 1.1).
+database of the mended design.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +180,7 @@ top's grid. The block therefore takes the whole 2.5%, and any drop in
 the chip's grid down to the M7 pins comes on top of it. The block's
 analysis takes each SRAM at the power of its typical view plus 1.5 mW
 for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
-15.03 mW through a single point at the partition's middle.
+15.33 mW through a single point at the partition's middle.
 
 .. list-table::
    :header-rows: 1
@@ -189,23 +191,23 @@ for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
      - Run
    * - ``str_lane``
      - 1.5%
-     - 0.221%, 0.241% (1.55 mV, 1.69 mV)
-     - partition sign-off of release 1.2, ``runs/spare_release.rst``
+     - 0.250%, 0.269% (1.75 mV, 1.88 mV)
+     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
    * - ``diopside_str``
      - 1.0%
-     - 0.721%, 0.790% (5.05 mV, 5.53 mV), at the supply point of
-       ``u_lane6``
-     - block sign-off of release 1.2, ``runs/spare_release.rst``
+     - 0.617%, 0.615% (4.32 mV at the supply point of ``u_lane7``,
+       4.31 mV at ``u_dly5``)
+     - block sign-off of the mended design, ``runs/alignment_mend.rst``
 
-Added together, the worst drops of the two levels come to 0.94% on VDD
-and 1.03% on VSS, against the block's 2.5%.
+Added together, the worst drops of the two levels come to 0.87% on VDD
+and 0.88% on VSS, against the block's 2.5%.
 
 .. figure:: images/diopside_str_ir.png
    :alt: static IR drop of the top, VDD above VSS
 
-   Static IR drop of the top in the release run of commit 6b66d02
-   (``runs/spare_release.rst``), VDD above VSS, from no drop (blue)
-   to the worst 5.53 mV (red), each pin drawn over 5 x 5 pixels (``make
+   Static IR drop of the top in the record run of commit fee8bc6
+   (``runs/alignment_mend.rst``), VDD above VSS, from no drop (blue)
+   to the worst 4.32 mV (red), each pin drawn over 5 x 5 pixels (``make
    excerpts``, ``scripts/ir_map.py``). The red and orange points are the
    single pins that sign-off's drop analysis gives each partition and
    RAM, at the middle of its outline.
@@ -246,52 +248,54 @@ taken off, and skew is the spread of mean arrivals.
      - FF
      - Limit
    * - core_clk insertion, pin to the latest register
-     - 553.3 ps
-     - 356.1 ps
+     - 551.5 ps
+     - 361.1 ps
      - 595 ps
    * - core_clk skew over all registers and SRAM clock pins
-     - 75.3 ps
-     - 42.9 ps
+     - 82.7 ps
+     - 47.1 ps
      - 100 ps
    * - core_clk to the partition pins (trunk)
-     - 287.3 to 291.5 ps
-     - 190.9 to 194.3 ps
+     - 292.7 to 299.7 ps
+     - 195.2 to 201.4 ps
      - 300 ps
    * - core_clk inside a partition
-     - 261.7 to 261.8 ps
-     - 161.7 to 161.8 ps
+     - 251.5 to 251.9 ps
+     - 159.5 to 159.7 ps
      - 265 ps
    * - core_clk to the top's registers
-     - 534.1 ps
-     - 333.6 ps
+     - 532.1 ps
+     - 339.3 ps
      -
    * - core_clk to the SRAM clock pins (estimate)
-     - 519.6 ps
-     - 347.5 ps
+     - 525.3 ps
+     - 343.0 ps
      -
    * - ctl_clk insertion
-     - 527.9 ps
-     - 304.2 ps
+     - 531.5 ps
+     - 307.1 ps
      - 714 ps
    * - rxN_clk insertion from the block pin
-     - 263.3 to 266.8 ps
-     - 155.1 to 156.4 ps
+     - 270.4 to 272.5 ps
+     - 159.0 to 159.7 ps
      -
    * - rxN_clk insertion inside the partition
-     - 249.7 to 250.7 ps
-     - 149.6 to 149.9 ps
+     - 256.6 to 257.3 ps
+     - 153.4 to 153.6 ps
      - 350 ps
    * - rxN_clk skew
-     - 22.1 ps
-     - 17.9 ps
+     - 13.5 ps
+     - 12.3 ps
      - 80 ps
 
-All rows come from ``make clock-report`` on both levels in the release
-run of commit 6b66d02, on the extraction of their sign-off runs
-(``runs/spare_release.rst``), and ``doc/reports/clock_report.txt``
-holds the report. Every node of the trunk stands at the point that the
-tree script asks for (``make trunk-report`` after the tree), and the
-partitions' clock pins spread 4.3 ps at SS. The timing ECO keeps the
+All rows come from ``make clock-report`` on both levels, on the
+extraction of their record runs (``runs/alignment_mend.rst``), and
+``doc/reports/clock_report.txt`` holds the report. Every node of the
+trunk stands at the point that the tree script asks for (``make
+trunk-report`` on the signed-off database), and the partitions' clock
+pins spread 7.0 ps at SS. The trunk of ``u_lane2`` is 0.3 ps inside its
+share; the trunk report, which times the partitions by their Liberty
+views rather than flat, reads it at 300.1 ps. The timing ECO keeps the
 trunk's wires as routed (``doc/flow.rst``, Metal-only changes). The block's Liberty views
 give core_clk's clock tree paths without the 5% derate that these
 figures carry, taken from the timer's clock latency with the partition's
@@ -396,34 +400,23 @@ top's own flip-flops to ``scan_out[i]``.
      - In each partition
      - In the top
      - Total
-   * - 0, 4, 6
-     - 891
-     - 131
-     - 7,259
-   * - 2
-     - 891
+   * - 0, 1, 3, 4, 6
+     - 918
      - 132
-     - 7,260
-   * - 1, 3
-     - 892
-     - 131
-     - 7,267
-   * - 5, 7
-     - 892
-     - 132
-     - 7,268
+     - 7,476
+   * - 2, 5, 7
+     - 918
+     - 133
+     - 7,477
 
 The counts include the spare flip-flops, which are links of their
-region's chains. The partition's chains 0, 2, 4 and 6 invert their data
-once end to end, as the shift simulation measures it, and the block's
-chains 0, 1, 3, 4 and 6. A load of the longest chain takes 7,268 cycles,
-36.3 us at 200 MHz. The partition's counts were confirmed by the scan
-shift simulation of its routed netlist in the release run of commit
-6b66d02 (``make check-scan``, 7,132 flops, 1,848 shift cycles). The
-top's counts are those that its placement step reported when it linked
-the chains (131 or 132). The shift simulation of the signed-off netlist
-passed through all eight chains in the same run (58,107 flops, 14,600
-shift cycles, ``runs/spare_release.rst``).
+region's chains. No chain of the partition inverts its data end to end,
+as the shift simulation measures it, and the block's chains 2, 5 and 7
+invert it once. A load of the longest chain takes 7,477 cycles, 37.4 us
+at 200 MHz. The counts were confirmed by the scan shift simulation of
+both levels' signed-off netlists (``make check-scan``: eight chains of
+918 flops in the partition in 1,900 shift cycles, and 59,811 flops in
+15,018 shift cycles in the block, ``runs/alignment_mend.rst``).
 The reset synchronizers are on no chain.
 
 SRAM views
@@ -473,31 +466,31 @@ run.
      - Power
      - Run
    * - one partition's logic
-     - 15.13 mW
-     - partition sign-off of release 1.2, ``runs/spare_release.rst``
+     - 15.33 mW
+     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
    * - eight partitions
-     - 121.0 mW
+     - 122.6 mW
      - eight times the above, as the block's sign-off counts them
    * - the top's own cells
-     - 5.0 mW
-     - block sign-off of release 1.2, ``runs/spare_release.rst``
+     - 4.9 mW
+     - block sign-off of the mended design, ``runs/alignment_mend.rst``
    * - 32 SRAMs as their typical view gives them (estimate)
      - 176.4 mW
-     - block sign-off of release 1.2
+     - block sign-off of the mended design
    * - 32 SRAMs at the requirements' 1.5 and 1.0 mW
      - 44.0 mW
-     - block sign-off of release 1.2
+     - block sign-off of the mended design
    * - block figure of the sign-off (estimate)
-     - 346.4 mW
-     - block sign-off of release 1.2, ``runs/spare_release.rst``
-       (345.6 mW in release 1.1)
+     - 348.0 mW
+     - block sign-off of the mended design, ``runs/alignment_mend.rst``
+       (346.4 mW in release 1.2)
 
 The block's sign-off figure is the sum of the rows above it. It counts
 each partition with the power of the partition's own sign-off run, and
 it counts the SRAMs twice, once by their typical view and once more at
 the requirements' figures. Taking the SRAMs at the requirements' figures
-alone gives an estimate of about 170 mW for the block, and taking them
-by their typical view alone about 302 mW.
+alone gives an estimate of about 172 mW for the block, and taking them
+by their typical view alone about 304 mW.
 
 Hand-off views
 --------------
@@ -606,9 +599,9 @@ low).
      - in a group ``sync<clock>`` beside each domain's synchronizers,
        with its own ties, outside the chains as the synchronizers are
 
-The partition holds 25 groups on a five by five grid of 20.7 um over its
-core (``g00`` at the south-west corner to ``g44``), 514 cells with the
-two synchronizer spares. The four groups among the receiver's registers
+The partition holds 25 groups on a five by five grid of about 21 um over
+its core (``g00`` at the south-west corner to ``g44``), 516 cells with
+the two synchronizer spares. The four groups among the receiver's registers
 in the south-west corner (``g00``, ``g01``, ``g10``, ``g11``) carry rx_clk
 flip-flops besides the core_clk ones. The top holds one group in the band
 under each partition (``band0`` to ``band7``, 19.4 um above the south
@@ -621,9 +614,9 @@ lists every group with its place, kinds and clocks
 and the pictures ``doc/images/*_spares.png``), and fails when a group lacks
 a kind, a spare input floats or a spare flip-flop is outside its chain.
 
-The spares are part of release 1.2, rebuilt from placement at both levels
-and signed off in full. Every later metal-only change starts from that
-release. A change is a patch in ``eco/LEVEL/`` that names the spare pins
+The spares came with release 1.2 and stand in the mended design's layouts at
+both levels, signed off in full. Every later metal-only change starts
+from the current release. A change is a patch in ``eco/LEVEL/`` that names the spare pins
 to connect and the nets to cut and join. ``make metal`` applies it to the
 level's released database, destroys and reroutes the wires of the changed
 nets, and writes a flow variant of its own with GDS, netlist, parasitics
@@ -664,8 +657,8 @@ design review, F2 and F3). Both are exercised by the testbench, F2 in
   coefficients answer SLVERR. Software loads such a lane once its PHY is
   up and keeps it out of ``LANE_ENABLE`` until then.
 
-Both levels are signed off. The items kept in ``signoff/pending`` are
-these.
+Both levels of the mended design's layouts pass sign-off. The items
+kept in ``signoff/pending`` are these.
 
 .. list-table::
    :header-rows: 1
@@ -675,32 +668,41 @@ these.
      - Figure
      - Run
    * - bench time
-     - the ten runs took 50 s (partition) and 60 s (block) in release
-       1.2's runs, on a machine that also ran the block's ECO route and
-       scan simulation (37.4 and 38.2 s in release 1.1's), against the
-       40 s that sign-off advises. The bench is unchanged, and its time
-       follows the load of the machine
-     - both release runs of ``runs/spare_release.rst``
+     - the twelve runs took 77 s (partition release run) and 72 s (block
+       record run) on a machine that also ran layout or sign-off jobs
+       (50 s and 60 s for release 1.2's ten runs), against the 40 s that
+       sign-off advises
+     - the mended design's runs, ``runs/alignment_mend.rst``
    * - surviving mutants
      - both levels meet their bars (block 29 of 30 and 19 of 20 control
        mutants caught, partition 28 of 30 and 20 of 20). Each survivor
        is named in ``signoff/pending``
-     - both release runs of ``runs/spare_release.rst``
+     - the mended design's runs, ``runs/alignment_mend.rst``
    * - features no run reaches
      - ``CRC_ERRORS`` saturation, ``SLIP_COUNT`` wrap and a
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
    * - CRC registers on random cycles
-     - 17 of the partition's 21,975 compare points rest on random cycles
+     - 12 of the partition's 22,602 compare points rest on random cycles
        in the equivalence to the RTL (What the sign-off checks judge)
-     - partition release run of ``runs/spare_release.rst``
+     - partition release run of ``runs/alignment_mend.rst``
+   * - ``LANE_CTRL`` 0 then 1 within one loop update
+     - a write pair that the partition takes within one update keeps tau
+       or the pending slip, which is then counted; a fault of the
+       partition's RTL, not yet mended, that the block's bridge does not
+       produce (it spaces lane accesses 9 core cycles apart)
+     - ``signoff/pending``
+   * - core_clk trunk margin
+     - the trunk of ``u_lane2`` is 299.7 ps against its 300 ps share in
+       the clock report; the trunk report reads 300.1 ps
+     - ``runs/alignment_mend.rst``
    * - short path repaired by a metal-only change
      - no patch that makes a short path and lengthens it with a group's
        buffer or delay cell has been run (design review, E5)
      - ``runs/metal_change_trial.rst``
 
-Sign-off advises 40 s for the ten runs together, because gate and mutant
+Sign-off advises 40 s for the runs together, because gate and mutant
 runs repeat them, so the margin depends on the load of the machine.
 
 ``scan_out`` carries the last flip-flop of each chain and is defined in
@@ -721,21 +723,23 @@ What the sign-off checks judge
 ------------------------------
 
 Three of sign-off's checks judge less than their names say, and the
-figures are release 1.2's runs (``runs/spare_release.rst``).
+figures are those of the mended design's release runs
+(``runs/alignment_mend.rst``).
 
 * Equivalence to the RTL (``rtl``) is not a full proof for the partition.
-  21,958 of its 21,975 compare points are proved. The other 17 are the
-  next states of CRC registers, ``u_rx.crc_running`` bits 0, 2, 3, 5 to
-  8 and 11 and ``u_rx.crc_previous`` bits 0 and 2 to 8 and 11, and they
-  rest on 64 random runs of 20,000 cycles with no difference. The
+  22,590 of its 22,602 compare points are proved. The other 12 are the
+  next states of CRC registers, ``u_rx.crc_running`` bits 0, 2, 3, 6
+  and 11 and ``u_rx.crc_previous`` bits 0, 2 to 6 and 11, and they rest
+  on 64 random runs of 20,000 cycles with no difference. The
   registers keep their names in the netlist, so the cause is not lost or
   merged registers: each bit is an XOR of up to 76 inputs
   (``str_crc12``, 12 CRC bits and 64 data bits), and synthesis builds
   those XORs with a structure unlike the RTL's, so the miter's SAT calls
   need more conflicts than the check gives them (3,000 each). The same
-  calls on the check's remaining miter, run by hand with a limit of
-  2,000,000, ended unsatisfiable after 14,700 conflicts each on average;
-  that run is not part of sign-off, and the points stay on random cycles
+  calls on the check's remaining miter of release 1.2, run by hand with
+  a limit of 2,000,000, ended unsatisfiable after 14,700 conflicts each
+  on average; that run is not part of sign-off and was not repeated on
+  the mended design, and the points stay on random cycles
   in sign-off's record. The comparison holds ``scan_en`` at 0, and
   ``scan_out`` is not compared; the scan shift simulation covers shift.
   The partition's comparison with its synthesis netlist (``equiv``), the
@@ -747,20 +751,22 @@ figures are release 1.2's runs (``runs/spare_release.rst``).
   nothing inside them is checked, and the block's LVS traces each
   partition to its pins, whose inside the partition's own LVS checks.
 * DRC runs the flow's KLayout deck on windows that sign-off samples, 36 of
-  the partition's 121 and 354 of the block's 1,767, and does not judge
-  the rules that the kit's stock blocks also break: in release 1.2's runs
-  13,811 markers lay in 12 such rules on the partition's windows and
-  121,047 in 16 on the block's. Every other rule found no marker in the
+  the partition's 121 and 358 of the block's 1,786, and does not judge
+  the rules that the kit's stock blocks also break: in the mended design's
+  release runs 14,777 markers lay in 13 such rules on the partition's
+  windows and 126,816 in 16 on the block's. Every other rule found no marker in the
   windows sampled; the windows not sampled were not checked, and the SRAM
   cells, empty here, were not checked at all.
 
 What was run
 ------------
 
-Every row comes from one ``make signoff LANE_SIGNOFF_FLAGS=--release
-TOP_SIGNOFF_FLAGS=--release`` on a clean checkout of commit 6b66d02 with
-the build folder of release 1.2's first build kept, every stage current
-but the block's two ECOs (``runs/spare_release.rst``).
+The mended design's rows come from runs made one by one on a kept build
+folder whose stages were current (``runs/alignment_mend.rst``), not from
+one ``make signoff``: the sign-off record runs of commits 67b516c
+(partition) and fee8bc6 (block), the release runs of commits fee8bc6
+(partition) and 85b7250 (block), and the project's own checks on the
+same databases.
 
 .. list-table::
    :header-rows: 1
@@ -769,47 +775,46 @@ but the block's two ECOs (``runs/spare_release.rst``).
      - Partition
      - Block
    * - complete ``signoff run``
-     - release run in ``make signoff`` of commit 6b66d02, SIGNOFF PASS
-       (28 checks, record compared)
-     - release run in the same ``make signoff``, SIGNOFF PASS (30
-       checks, record compared)
+     - ``--record`` run of commit 67b516c, SIGNOFF PASS (27 checks);
+       ``--release`` run of commit fee8bc6, SIGNOFF PASS (28 checks,
+       record compared 18 of 18)
+     - ``--record`` run of commit fee8bc6, SIGNOFF PASS (29 checks);
+       ``--release`` run of commit 85b7250, SIGNOFF PASS (30 checks,
+       record compared 18 of 18)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
-     - pass in that run; DRC on the deck's 36 sampled windows of 121
-     - pass in that run, with the SRAM cells empty; DRC on the deck's
-       354 sampled windows of 1,767
+     - pass in those runs; DRC on the deck's 36 sampled windows of 121
+     - pass in those runs, with the SRAM cells empty; DRC on the deck's
+       358 sampled windows of 1,786
    * - flat timing and clock report
-     - run in the same ``make signoff`` on both levels together at SS
-       and FF, on their sign-off extraction. Hold inside the partition
-       and every Gray bus pass
+     - ``make -k flat-timing clock-report`` on both levels together at
+       SS and FF, on the record runs' extraction. Hold inside the
+       partition and every Gray bus pass
      - the same run. Flat timing passes in both modes at both corners,
        and the clock report passes
    * - scan shift through every chain
-     - run in the same ``make signoff`` on the routed netlist, passes
-       (7,132 flops, 1,848 shift cycles)
-     - run in the same ``make signoff`` on the signed-off netlist,
-       passes (58,107 flops, 14,600 shift cycles)
+     - ``make check-scan`` on the ECO's netlist, passes (7,344 flops,
+       1,900 shift cycles)
+     - the same run on the signed-off netlist, passes (59,811 flops,
+       15,018 shift cycles)
    * - four-state reset simulation
-     - run in the same ``make signoff`` on RTL and the routed netlist,
-       passes (12 control outputs known)
-     - run in the same ``make signoff``, passes (15 control outputs
-       known; ``scan_out`` watched as data)
+     - ``make check-xprop`` on RTL and the ECO's netlist, passes (12
+       control outputs known)
+     - the same run, passes (15 control outputs known; ``scan_out``
+       watched as data)
    * - own targets (utilization, outline, SLVT share, layers)
-     - run in the same ``make signoff``, passes
-     - run in the same ``make signoff``, passes
+     - ``make check-targets LEVEL=both``, passes
+     - the same run, passes
    * - spare report (groups, kinds, ties, chains)
-     - run in the same ``make signoff``, passes
-     - run in the same ``make signoff``, passes
-   * - ECO for the top's timing misses
-     -
-     - timing ECO (setup margin 30 ps on the top) and threshold ECO run
-       as stages of ``make signoff``
+     - ``make spare-report``, passes
+     - ``make spare-report``, passes
+   * - ECO for timing misses
+     - timing ECO (setup margin 5 ps, hold margin 8 ps) as a stage
+     - timing ECO (setup margin 30 ps) and threshold ECO as stages
    * - hand-off views
-     - written by ``make handoff`` in the same ``make signoff``, SDC
-       checks pass
-     - written by ``make handoff`` in the same ``make signoff``, SDC
-       checks pass
-   * - ``make signoff`` from a clean checkout
-     - run to its end on commit 6b66d02 with the kept build folder. Both
-       sign-off runs and every own check pass, and the target exits 0
-       after 3 h 29 min
-     - the same run
+     - written by ``make handoff``, SDC checks pass
+     - written by ``make handoff``, SDC checks pass
+
+Release 1.2's rows came from one ``make signoff
+LANE_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 6b66d02 with the build folder of its first build
+kept, which exited 0 after 3 h 29 min (``runs/spare_release.rst``).

@@ -472,10 +472,119 @@ and skew fall with it::
    clock             core_clk_insertion                     546.5     356.4       <= 595  pass
    clock             core_clk_skew                           61.0      38.8       <= 100  pass
 
-That top is not the one that the current partition views will give, so
-this is no sign-off of the block. The top's rebuild on the new views
-(commit e25ff84) routed with 0 violations, and its timing ECO's slow
-session read setup +13.2 ps and hold -13.6 ps at SS on the flow's
-extraction and added 30 cells; the fast session was still running when
-this record was written. A ``--release`` run of the partition at commit
-240f557 had passed 24 checks and had not finished.
+That top is not the one that the current partition views give, so
+this was no sign-off of the block; the top was laid out again on them
+(below). A ``--release`` run of the partition at commit 240f557 had
+passed 24 checks and had not finished when a session ended.
+
+Top on the partition's new views
+--------------------------------
+
+The top was built again from synthesis on the views of the partition's
+ECO (commit e25ff84). Global route left no overflow, and the detailed
+route took 57 minutes at 12 threads and ended with 0 violations. The
+timing ECO read setup +13.2 ps and hold -13.6 ps at SS on the flow's
+extraction, added 30 cells and resized 2 in its slow session, and added
+none in its fast one, whose route of the slow session's 63 nets ended
+with 0 violations and kept the wires of all 61 clock nets with a
+non-default rule. The threshold ECO swapped nothing::
+
+   [INFO FLW-0940] ECO at slow: hold -13.6 to 8.9 ps, setup 13.2 to 84.9 ps by estimate, 30 cells added, 2 resized, 63 nets left for routing.
+   [INFO FLW-0940] ECO at fast: hold 11.4 to 11.5 ps, setup 268.7 to 268.6 ps, 0 cells added, 0 resized, 0 nets changed, 0 routing violations.
+   [INFO FLW-0946] Threshold ECO at slow: 0 pins over the slew limit, 0 drivers swapped (), 0 left.
+
+``signoff run signoff/diopside_str.toml --record`` at commit fee8bc6
+gave SIGNOFF PASS with 29 checks, its levels check reading the
+partition's record run of commit 67b516c::
+
+   PASS  slack    setup/func/SS: 0.084525 ns, u_register_file.lane_step_q[1]$_SDFFE_PP0P_/QN to u_cfg_bridge.lane_cfg_valid[2]$_SDFF_PP0_/D
+   PASS  slack    hold/func/SS: 0.008708 ns, u_cfg_bridge.status_irq[6]$_DFF_P_/QN to u_register_file.release_count[7]$_SDFFE_PN0P_/SI
+   PASS  slack    hold/func/FF: 0.012724 ns, u_stage5.toward_lane_first[7]$_DFF_P_/QN to u_stage5.toward_lane_second[7]$_DFF_P_/D
+   PASS  clocks   slew/func/TT: 52.875 ps (at most 60), spare_band7_core0/CLK; 0 of 1067 pins over
+   PASS  ir       drop/VDD: 0.61657 %, drop/VSS: 0.61543 %
+   PASS  drc      the deck ran on 358 of the die's 1786 windows
+
+Its mutant draw met both bars with survivors 8 and 105 only: mutant 17
+is caught by ``test=release_window``'s edge check in this run. The
+gate simulation passed 24 of 24 and the bench's runs took 72 s.
+
+``make -k flat-timing clock-report FLAT_JOBS=4`` on the two record runs
+passes. The partition's share of core_clk is 251.5 to 251.9 ps against
+265, so the clock report's miss is closed on the signed pair. The trunk
+of lane 2, 299.7 ps against 300, is the thinnest margin of the report::
+
+   clock             core_clk_insertion                     551.5     361.1       <= 595  pass
+   clock             core_clk_skew                           82.7      47.1       <= 100  pass
+   clock             lane2_core_clk_trunk                   299.7     201.4       <= 300  pass
+   clock             lane2_core_clk_inside                  251.9     159.7       <= 265  pass
+   setup             core_clk                                69.9     247.0         >= 0  pass
+   hold              core_clk                                30.7       8.2         >= 0  pass
+   hold              ctl_clk                                 15.8      35.4         >= 0  pass
+
+The scan shift simulation of both levels' final netlists (59,811 scan
+flops walked at the top), the four-state reset simulation (0 of 15
+control outputs unknown after reset at the top, 0 of 12 in the
+partition), ``make check-targets LEVEL=both`` (top 1.6% utilization,
+9,544 cells, widest channel 8.92 um, M7; partition as above), both spare
+reports (no spare used) and ``make handoff`` were run on these
+databases; their results are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of acb57ce (earlier views)
+     - Top of fee8bc6 (ECO views)
+   * - setup SS, func
+     - +52.4 ps
+     - +84.5 ps
+   * - hold SS / TT / FF, func
+     - +8.9 / +13.5 / +14.7 ps
+     - +8.7 / +13.9 / +12.7 ps
+   * - clock slew TT
+     - 52.7 ps
+     - 52.9 ps
+   * - core_clk trunk, flat SS
+     - 291.2 to 294.9 ps
+     - 292.7 to 299.7 ps
+   * - core_clk inside the partition, flat SS
+     - 271.5 ps (earlier partition)
+     - 251.5 to 251.9 ps
+   * - core_clk insertion and skew, flat SS
+     - 566.4 ps, 76.8 ps
+     - 551.5 ps, 82.7 ps
+   * - flat setup SS, hold FF (core_clk)
+     - +52.4 ps, +3.3 ps
+     - +69.9 ps, +8.2 ps
+   * - power, workload TT (estimate)
+     - 347.9 mW
+     - 348.0 mW
+
+In the rebuild the trunk's range moved from 291.2-294.9 to 292.7-299.7
+ps and the skew from 76.8 to 82.7 ps; the cause was not traced.
+
+``make trunk-report`` on the signed-off top with sign-off's SS
+extraction (``TRUNK_DB=../eco_vt/6_final.odb``) finds every trunk buffer
+at the point that the tree script asks for and reads the partitions'
+shares at 293.1 to 300.1 ps, spread 7.0 ps. It times the partitions by
+their Liberty views, where the clock report times both levels flat, and
+reads lane 2's share 0.4 ps later than the clock report's 299.7 ps. The
+margin is listed in ``signoff/pending`` (``trunk_margin``).
+
+Release runs
+------------
+
+``signoff run signoff/str_lane.toml --release`` at commit fee8bc6 gave
+SIGNOFF PASS with 28 checks, its record compared 18 of 18 (setup +44.7
+ps, hold +7.7 ps, 15.33 mW, survivors 21 and 25, DRC on 36 of 121
+windows with 14,777 markers in 13 rules that stock blocks break too, 12
+of 22,602 equivalence points on random cycles, the bench's twelve runs in
+77 s). ``signoff run signoff/diopside_str.toml --release`` at commit
+85b7250, whose RTL, constraints and flow are those of fee8bc6, gave SIGNOFF PASS with
+30 checks, its record compared 18 of 18 (the record run's figures,
+survivors 8 and 105, DRC on 358 of 1,786 windows with 126,816 markers in
+16 such rules). Each ran with its own output folder beside the other
+runs of this section. The mended design is not yet a release: a
+write of ``LANE_CTRL`` 0 and then 1 taken within one loop update keeps
+tau or the pending slip, which the partition's RTL must still mend, and
+no ``make signoff`` from a clean checkout has been run on it.

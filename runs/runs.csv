@@ -69,3 +69,6 @@ margin_top_route,diopside_str,5f73453,5_2_route,,,,0,0,,,,95,alignment_mend.rst
 margin_top_signoff,diopside_str,acb57ce,6_final,52.4,0.0,8.9,,0,,1095,1.6,,alignment_mend.rst
 gate_lane_signoff,str_lane,6d1ae11,6_final,,,-1.2,,,,,,,alignment_mend.rst
 gate_lane_eco,str_lane,67b516c,eco,44.7,0.0,7.7,,0,45840,6700,59.8,40,alignment_mend.rst
+views_top_route,diopside_str,e25ff84,5_2_route,,,,0,0,,,,57,alignment_mend.rst
+views_top_signoff,diopside_str,fee8bc6,6_final,84.5,0.0,8.7,,0,9544,1094,1.6,61,alignment_mend.rst
+views_flat,flat,fee8bc6,6_final,69.9,,8.2,,,,,,17,alignment_mend.rst

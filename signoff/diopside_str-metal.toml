@@ -76,7 +76,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "str_lane"
 lef = "$build/str_lane/abstract/str_lane.lef"
-gds = "$build/str_lane/results/asap7/str_lane/base/6_final.gds"
+gds = "$build/str_lane/results/asap7/str_lane/eco/6_final.gds"
 lib = { slow = "$build/str_lane/abstract/str_lane_slow.lib", typical = "$build/str_lane/abstract/str_lane_typical.lib", fast = "$build/str_lane/abstract/str_lane_fast.lib" }
 
 [[allow]]

@@ -15,28 +15,24 @@ as eight copies of one hardened lane partition (`str_lane`, `u_lane0` to
 The top of the current RTL, 937.44 x 187.92 um, with the eight
 partitions along the north edge, each lane's four RAMs beneath them under
 one top line and the top's logic in the band along the south edge (after
-its timing and threshold ECOs, built at commit 5f73453 on the partition
-before its entry gate move and ECO). The routed partition of that build
-is shown in
+its timing and threshold ECOs, built at commit e25ff84 on the views of
+the partition's ECO and signed off at commit fee8bc6). The routed
+partition after its ECO is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
 ## Targets and results
 
 Partition figures are those of `signoff run signoff/str_lane.toml
 --record` at commit 67b516c, on the partition with its entry gate on a
-clock buffer of its own and after its timing ECO, and of `make
-check-targets LEVEL=str_lane` on it. Top and flat figures are those of
-`signoff run signoff/diopside_str.toml --record` at commit acb57ce and of
-`make flat-timing` and `make clock-report` on that run and the
-partition's run at commit 3b9f63e: that top was built on the partition
-before the move and the ECO, whose views have since changed, so they are
-not figures of the current design and the top is being rebuilt
-(`runs/alignment_mend.rst`). The partition's share of the clock report
-is also given with the current partition under that top. Figures that
-rest on the SRAMs' typical-only model are estimates. `doc/reports/`
-holds excerpts of the runs at 3b9f63e and acb57ce: the worst setup and
-hold path of each path group by mode and level, the flat timing report
-and the clock report.
+clock buffer of its own and after its timing ECO. Top figures are those
+of `signoff run signoff/diopside_str.toml --record` at commit fee8bc6, on
+the top built on that partition's views, and flat figures those of `make
+flat-timing` and `make clock-report` on those two runs. Targets are
+those of `make check-targets LEVEL=both` on the same databases
+(`runs/alignment_mend.rst`). Figures that rest on the SRAMs'
+typical-only model are estimates. `doc/reports/` holds excerpts of those
+runs: the worst setup and hold path of each path group by mode and
+level, the flat timing report and the clock report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,20 +46,20 @@ and the clock report.
 | Partition setup, SS | 0 | +44.7 ps (func, output `car_q[8]`) | lane sign-off |
 | Partition hold, SS / TT / FF | 0 | +20.7 / +14.1 / +7.7 ps (func), removal +8.9 ps FF (shift) | lane sign-off |
 | Partition clock slew, TT | 60 ps | 58.2 ps | lane sign-off |
-| Top setup, SS (top of acb57ce) | 0 | +52.4 ps (func), +2,519 ps (shift) | top sign-off |
-| Top hold, SS / TT / FF (top of acb57ce) | 0 | +8.9 / +13.5 / +14.7 ps (func), +14.7 ps FF (shift) | top sign-off |
-| Top clock slew, TT (top of acb57ce) | 60 ps | 52.7 ps | top sign-off |
-| core_clk, block pin to partition pins, flat SS | 300 ps | 291.2 to 294.9 ps | `make clock-report` |
-| core_clk, partition pin to registers, flat SS | 265 ps | 251.6 ps with the current partition under the top of acb57ce (271.5 ps, missed, on the signed pair) | `make clock-report` |
-| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 566.4 ps, skew 76.8 ps (42.1 ps FF) | `make clock-report` |
-| ctl_clk insertion, SS | 714 ps | 541.7 ps | `make clock-report` |
-| rx_clk insertion and skew, SS | 350 ps, 80 ps | 255.6 to 256.3 ps, 12.9 ps | `make clock-report` |
-| Flat setup and hold, func, SS / FF | 0 | setup +52.4 ps SS, hold +3.3 ps FF (core_clk), +8.9 ps SS (ctl_clk) | `make flat-timing` |
-| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 104.8 / 54.7 ps, 137.2 / 70.7 ps | `make flat-timing` |
-| Entry data bound, SS / FF | 1.5 ns | 232.1 / 117.9 ps | `make flat-timing` |
-| Shift hold between levels, SS / FF | 0 | at least 121.5 / 58.3 ps | `make flat-timing` |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.269% partition, 0.616% top (estimate) | lane and top sign-off |
-| Power, workload, TT | | 15.33 mW a partition, 347.9 mW the block with its RAMs (estimate) | lane and top sign-off |
+| Top setup, SS | 0 | +84.5 ps (func), +2,666 ps (shift) | top sign-off |
+| Top hold, SS / TT / FF | 0 | +8.7 / +13.9 / +12.7 ps (func), +12.7 ps FF (shift) | top sign-off |
+| Top clock slew, TT | 60 ps | 52.9 ps | top sign-off |
+| core_clk, block pin to partition pins, flat SS | 300 ps | 292.7 to 299.7 ps | `make clock-report` |
+| core_clk, partition pin to registers, flat SS | 265 ps | 251.5 to 251.9 ps | `make clock-report` |
+| core_clk insertion and skew, flat SS | 595 ps, 100 ps | up to 551.5 ps, skew 82.7 ps (47.1 ps FF) | `make clock-report` |
+| ctl_clk insertion, SS | 714 ps | 531.5 ps | `make clock-report` |
+| rx_clk insertion and skew, SS | 350 ps, 80 ps | 256.6 to 257.3 ps, 13.5 ps | `make clock-report` |
+| Flat setup and hold, func, SS / FF | 0 | setup +69.9 ps SS, hold +8.2 ps FF (core_clk), +15.8 ps SS (ctl_clk) | `make flat-timing` |
+| Gray bus spread and delay, SS / FF | 150 ps, 600 ps | 104.0 / 54.4 ps, 136.3 / 70.2 ps | `make flat-timing` |
+| Entry data bound, SS / FF | 1.5 ns | 233.4 / 119.0 ps | `make flat-timing` |
+| Shift hold between levels, SS / FF | 0 | at least 137.8 / 54.8 ps | `make flat-timing` |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.269% partition, 0.617% top (estimate) | lane and top sign-off |
+| Power, workload, TT | | 15.33 mW a partition, 348.0 mW the block with its RAMs (estimate) | lane and top sign-off |
 | DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows: 36 of 121 partition, 358 of 1,786 top; LVS traces metal to cell pins, no device deck) | lane and top sign-off |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make check-targets` |
 | Routing layers | M1 to M5, top to M7 | M5 and M7 | `make check-targets` |
@@ -83,36 +79,58 @@ Each fault has a test that fails on release 1.2's RTL and passes now
 `release_sysref` and `release_window`). The documents describe the
 mended design.
 
-The partition `str_lane` of the mended design is signed off: SIGNOFF
-PASS, 27 checks, at commit 67b516c, with its record (`runs/signoff.csv`),
-its targets, its spare report and its scan shift and four-state reset
-simulations. Two changes came after the first sign-off of the mended RTL.
-The buffer's entry gate, whose 49 flops arrived 20 ps after every other
+The layouts of the mended design pass sign-off at both levels against
+every target of its specification:
+
+- `signoff run signoff/str_lane.toml --record` at commit 67b516c and
+  `signoff run signoff/diopside_str.toml --record` at commit fee8bc6
+  gave SIGNOFF PASS (27 and 29 checks); their figures are in
+  `runs/signoff.csv` and the table above.
+- `--release` runs at commit fee8bc6 (partition) and 85b7250 (top), which
+  differ from the record commits only in documents, sign-off records,
+  and the bench's comments and the wording of one of its notes, gave SIGNOFF PASS with 28 and 30 checks, each
+  record compared 18 of 18.
+- On the same databases `make flat-timing` and `make clock-report` on
+  both sign-off extractions, the scan shift simulation of both final
+  netlists (eight chains of 918 flops in the partition and of 7,476 to
+  7,477 at the top, 15,018 shift cycles), the four-state reset
+  simulation (no control output unknown after reset at either level),
+  `make check-targets LEVEL=both`, both spare reports and `make
+  handoff` pass.
+
+These runs were made one by one on a kept build folder whose stages were
+current, not as one `make signoff` from a clean checkout. The thinnest
+margin is the core_clk trunk of lane 2 in the clock report, 299.7 ps
+against 300.
+
+The mended design is not yet a release, for two reasons:
+
+- A write of `LANE_CTRL` 0 and then 1 that the partition takes within
+  one loop update is not mended: taken 4 and 5 core cycles after a
+  burst's last sample, the pair keeps the updated tau and the pending
+  slip, and taken 5 and 6 cycles after, the pending slip, which is later
+  applied and counted. The
+  specification asks that the update run whole and the clear then act.
+  The block's bridge spaces lane accesses 9 core cycles apart, but the
+  partition's ports allow strobes one cycle apart, so the partition's
+  RTL must mend it, and its layout and the top's take the change.
+- No `make signoff` from a clean checkout, with release runs at both
+  levels, has been run on the mended design.
+
+Two layout changes came after the first sign-off of the mended RTL. The
+buffer's entry gate, whose 49 flops arrived 20 ps after every other
 register and set the partition's clock share at 271.5 ps against 265, is
 moved to a clock buffer of its own after the tree. The partition now
 takes a timing ECO on its routed extraction, as the top does, since
 sign-off then read hold -1.2 ps at FF on one scan link, and its views,
-sign-off and GDS come from the ECO's results.
-
-The top `diopside_str` is not signed off on this partition. Its last
-sign-off (SIGNOFF PASS, 29 checks, commit acb57ce) judged a top built on
-the earlier partition views, and the ECO changed the views, so the top
-is being laid out again on them. The mended design is therefore not yet
-a release, for these reasons:
-
-- The top's rebuild, its ECOs and its sign-off, with flat timing, the
-  clock report on both signed levels, the scan shift and reset
-  simulations of its final netlist, targets, spare report and hand-off.
-  With the current partition under the top of acb57ce the clock report
-  passes, the partition's share at 251.6 ps.
-- Neither level has a `--release` sign-off run of the mended design on
-  record here.
+sign-off and GDS come from the ECO's results. The top was then laid out
+again from synthesis on the new views.
 
 The metal-only trial patches in `eco/` apply to release 1.2's
 databases. They were run at commit 62ea84f on the databases of `make
 signoff` of commit 6b66d02, and they stay outside the build and CI.
 
-Release 1.2 is the design of commit 6b66d02, the last release, signed
+Release 1.2 is the design of commit 6b66d02, signed
 off against every target of its specification: one `make signoff` from
 a clean checkout of that commit, with release runs at both levels,
 
@@ -158,11 +176,13 @@ Closed:
   bit against the model at both levels, lines and branches are covered
   and the mutant draws meet their bars. Review findings F2 and F3 are
   tested, and exit criterion 3 (`test=align`) passes on RTL.
-- The partition of the current RTL through GDS and signed off (above).
+- The mended design's layouts at both levels, passing record and
+  release sign-off runs and the project's own checks (above).
 - Release 1.2: both levels through GDS, signed off with the project's
   own checks, and the hand-off views (`make handoff`).
 - Flow stages rebuild by content at fixed thread counts, and a build from
-  an empty `build/` repeats the signed layout (`doc/flow.rst`).
+  an empty `build/` repeated the signed layout of release 1.0
+  (`doc/flow.rst`).
 - Spare cells at both levels and the scripted metal-only change, with its
   patch reader (stopping every bad patch in `tests/cases/metal/`), its
   sign-off configurations at both levels and for a top paired with a
@@ -170,19 +190,20 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
-- The top's rebuild and sign-off on the current partition, its netlist
-  simulations after its ECO, the clock report on both signed levels and
-  the release runs of the mended design (above).
-- A configuration write of `LANE_CTRL` 0 and then 1 in the last two
-  cycles of one loop update keeps a pending slip; it needs two
-  partition strobes one cycle apart, which the block never issues.
+- A write of `LANE_CTRL` 0 and then 1 taken within one loop update
+  keeps tau or the pending slip (above): to be mended in the partition's
+  RTL and laid out, then one `make signoff` from a clean checkout with
+  release runs.
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
-- The bench's twelve runs take 57 to 81 s, where sign-off advises 40 s.
+- The bench's twelve runs take 68 to 77 s, where sign-off advises 40 s.
 - No metal-only patch that makes a short path and repairs it with a
   group's buffer or delay cell has been run (review finding E5).
 - 12 registers of the partition's CRC rest on random cycles in the
   equivalence to the RTL (above).
+- The core_clk trunk to lane 2 is 299.7 ps against its 300 ps share in
+  the clock report, which passes; the trunk report, which times the
+  partitions by their views, reads 300.1 ps.
 
 ## Building and testing
 
