@@ -16,7 +16,7 @@ The top of the current RTL, 937.44 x 187.92 um, with the eight
 partitions along the north edge, each lane's four RAMs beneath them under
 one top line and the top's logic in the band along the south edge (after
 its timing and threshold ECOs, built at commit e25ff84 on the views of
-the partition's ECO and signed off at commit fee8bc6). The routed
+the partition's ECO and passing sign-off at commit fee8bc6). The routed
 partition after its ECO is shown in
 [doc/images/str_lane_route.png](doc/images/str_lane_route.png).
 
