@@ -149,19 +149,28 @@ module str_gardner (
   end
 
   // loop_enable is taken once, at the first step, and a clear that arrives
-  // later in the update acts after it, so an update runs whole or not at all
+  // later in the update acts after it, so an update runs whole or not at all.
+  // A clear seen in either later step is kept until the update ends and then
+  // discards tau, the integrator and the pending slip, even if loop_enable is
+  // set again by then.
   logic update_tau;
   logic update_slip;
+  logic clear_seen;
+  logic discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update_tau <= 1'b0;
       update_slip <= 1'b0;
+      clear_seen <= 1'b0;
     end else begin
       update_tau <= shifted && loop_enable;
       update_slip <= update_tau;
+      clear_seen <= update_tau ? !loop_enable : update_slip && (clear_seen || !loop_enable);
     end
   end
+
+  assign discard = clear_seen && !update_slip;
 
   logic signed [17:0] integral;
   logic               started;
@@ -173,7 +182,7 @@ module str_gardner (
   logic signed [21:0] slip_correction;
 
   always_ff @(posedge clk) begin
-    if (rst || !loop_enable) begin
+    if (rst || !loop_enable || discard) begin
       integral <= '0;
     end else if (shifted) begin
       integral <= clamp(22'(integral) + 22'(integral_step));
@@ -204,7 +213,7 @@ module str_gardner (
       tau <= tau_init;
     end else if (update_tau) begin
       tau <= clamp(22'(partial + 22'(integral)));
-    end else if (!loop_enable || !started) begin
+    end else if (!loop_enable || !started || discard) begin
       tau <= tau_init;
     end
   end
@@ -226,7 +235,7 @@ module str_gardner (
     end else if (decide_late || decide_early) begin
       pending <= 1'b1;
       pending_due <= 1'b0;
-    end else if (!loop_enable && !update_tau && !update_slip) begin
+    end else if (discard || (!loop_enable && !update_tau && !update_slip)) begin
       pending <= 1'b0;
       pending_due <= 1'b0;
     end
