@@ -186,6 +186,8 @@ module str_lane_tb;
   int      errors_before;
   string   loop_outcomes = "";
   string   slip_outcomes = "";
+  string   pair_outcomes = "";
+  string   pair_slip_outcomes = "";
 
   wire        fwd_valid = u_lane.fwd_valid;
   wire        fwd_first = u_lane.fwd_first;
@@ -340,11 +342,13 @@ module str_lane_tb;
   localparam logic [7:0] LANE_CTRL = 8'h00;
   localparam logic [7:0] LOOP_GAIN = 8'h01;
   localparam logic [7:0] TAU_INIT = 8'h02;
+  localparam logic [7:0] LANE_EVENTS = 8'h04;
   localparam logic [7:0] TAU = 8'h07;
   localparam logic [7:0] SLIP_COUNT = 8'h08;
   localparam int         HELD_TAU = 167;
   localparam int         KP_SHIFT = 13;
   localparam int         KI_SHIFT = 8;
+  localparam int         RESTART_TAU = -352;
 
   // LANE_CTRL written 1 as a loop update comes, k cycles after the last sample
   // of a burst, with TAU_INIT at HELD_TAU and the loop off until then. The next
@@ -497,6 +501,209 @@ module str_lane_tb;
     slip = tau_model >= 4096 ? 1 : tau_model < -4096 ? -1 : 0;
   endtask
 
+  // one loop update at KP_SHIFT and KI_SHIFT with no slip due
+  task automatic shifted_update(input int error_value, inout int tau_model, inout int integral_model);
+    integral_model = clamp18(longint'(integral_model) + longint'(error_value >>> KI_SHIFT));
+    tau_model = clamp18(longint'(tau_model) + longint'(error_value >>> KP_SHIFT) + longint'(integral_model));
+  endtask
+
+  // LANE_CTRL written 0 and then 1 on consecutive cycles, the first taken k
+  // cycles after the last sample of a burst. The loop is restarted from
+  // RESTART_TAU one burst earlier, so its first update has moved tau and integ.
+  // The next block must take RESTART_TAU, or, while both writes still come
+  // before the update's first step, the update run from the cleared state.
+  // That case can only hold for the lowest k, so once RESTART_TAU has been
+  // seen it is the only outcome left. A burst whose errors make two of the
+  // outcomes equal is not counted, and its writes are repeated.
+  task automatic loop_pair_against_update(input int first_k, input int last_k);
+    realtime start;
+    int      k;
+    int      untold;
+    int      first_error;
+    int      tau_model;
+    int      integral_model;
+    int      kept;
+    int      restarted;
+    int      tau_read;
+    bit      known;
+    bit      cleared_seen;
+    string   expected;
+    string   note;
+
+    wait_burst_start(start);
+    k = first_k;
+    untold = 0;
+    cleared_seen = 1'b0;
+    while (k <= last_k) begin
+      cfg_access(1'b1, LANE_CTRL, 32'h0, value);
+      cfg_access(1'b1, LANE_CTRL, 32'h1, value);
+      wait_burst_start(start);
+      first_error = completed_error;
+      known = completed_known && completed_samples == 96;
+      strobe_after_burst(k, 0, LANE_CTRL, 32'h0);
+      cfg_strobe(1'b1, LANE_CTRL, 32'h1);
+
+      wait_burst_start(start);
+      cfg_access(1'b0, TAU, 32'h0, value);
+      tau_read = signed18(value);
+      known &= completed_known && completed_samples == 96;
+      if (!known) begin
+        fail($sformatf("LANE_CTRL 0 and 1 against a loop update, k = %0d: unknown or short bursts", k));
+        return;
+      end
+
+      // the update keeping its state, and the update from the cleared state
+      tau_model = RESTART_TAU;
+      integral_model = 0;
+      shifted_update(first_error, tau_model, integral_model);
+      shifted_update(completed_error, tau_model, integral_model);
+      kept = tau_model;
+      tau_model = RESTART_TAU;
+      integral_model = 0;
+      shifted_update(completed_error, tau_model, integral_model);
+      restarted = tau_model;
+      if (kept == RESTART_TAU || restarted == RESTART_TAU || kept == restarted) begin
+        untold++;
+        if (untold == 4) begin
+          fail($sformatf("LANE_CTRL 0 and 1 against a loop update, k = %0d: four bursts in a row cannot tell the outcomes apart", k));
+          return;
+        end
+        continue;
+      end
+      untold = 0;
+      loop_trials++;
+
+      if (tau_read == RESTART_TAU) begin
+        cleared_seen = 1'b1;
+        pair_outcomes = {pair_outcomes, $sformatf(" %0d:cleared", k)};
+      end else if (tau_read == restarted && !cleared_seen) begin
+        pair_outcomes = {pair_outcomes, $sformatf(" %0d:restarted", k)};
+      end else begin
+        expected = $sformatf("TAU_INIT %0d", RESTART_TAU);
+        if (!cleared_seen) expected = {expected, $sformatf(" or the update from TAU_INIT, %0d", restarted)};
+        note = "";
+        if (tau_read == kept) note = ", the update from the state before the clear";
+        fail($sformatf("LANE_CTRL written 0 and 1, taken %0d and %0d cycles after the last sample of a burst: the next block uses tau %0d%s, expected %s",
+                       k, k + 1, tau_read, note, expected));
+        if (tau_read == kept) pair_outcomes = {pair_outcomes, $sformatf(" %0d:kept", k)};
+        else pair_outcomes = {pair_outcomes, $sformatf(" %0d:other", k)};
+      end
+      k++;
+    end
+  endtask
+
+  // LANE_CTRL written 0 and then 1 on consecutive cycles, the first taken k
+  // cycles after the last sample of a burst, at LOOP_GAIN 0 while the slip
+  // decided at the loop's first update is pending. That slip keeps its moved
+  // read but must be dropped by the clear, so nothing is counted up to the
+  // update that would have applied it. The restarted loop decides its first
+  // slip at the update after the pair, or at the pair's own update when both
+  // writes come before its first step, and each shows in the burst spacing.
+  task automatic loop_pair_against_slip(input int first_k, input int last_k);
+    realtime     start;
+    realtime     pair_start;
+    realtime     after_start;
+    realtime     late_start;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] events;
+    int          k;
+    int          counted;
+    int          void_trials;
+    int          tau_model;
+    int          integral_model;
+    int          pending_slip;
+    int          pair_error;
+    int          early_slip;
+    int          early_next_slip;
+    int          late_slip;
+    int          first_spacing;
+    int          early_spacing;
+    int          late_spacing;
+    bit          known;
+    bit          late_restart;
+    bit          early_restart;
+
+    wait_burst_start(start);
+    k = first_k;
+    void_trials = 0;
+    while (k <= last_k) begin
+      cfg_access(1'b1, LANE_CTRL, 32'h0, value);
+      cfg_access(1'b1, LANE_CTRL, 32'h1, value);
+      wait_burst_start(pair_start);
+      known = completed_known;
+      tau_model = 0;
+      integral_model = 0;
+      loop_update(completed_error, 0, tau_model, integral_model, pending_slip);
+      cfg_access(1'b0, SLIP_COUNT, 32'h0, count_before);
+      cfg_access(1'b1, LANE_EVENTS, 32'h20, value);
+      strobe_after_burst(k, 10, LANE_CTRL, 32'h0);
+      cfg_strobe(1'b1, LANE_CTRL, 32'h1);
+
+      wait_burst_start(after_start);
+      first_spacing = int'(after_start - pair_start);
+      known &= completed_known;
+      pair_error = completed_error;
+
+      // counts after the update that the kept slip would be due at
+      wait_burst_start(late_start);
+      early_spacing = int'(late_start - after_start);
+      known &= completed_known;
+      cfg_access(1'b0, SLIP_COUNT, 32'h0, count_after);
+      cfg_access(1'b0, LANE_EVENTS, 32'h0, events);
+      counted = int'(count_after[7:0] - count_before[7:0]) + int'(count_after[15:8] - count_before[15:8]);
+
+      // restarted at the update after the pair
+      tau_model = 0;
+      integral_model = 0;
+      loop_update(completed_error, 0, tau_model, integral_model, late_slip);
+
+      // restarted before the pair's own update
+      tau_model = 0;
+      integral_model = 0;
+      loop_update(pair_error, 0, tau_model, integral_model, early_slip);
+      loop_update(completed_error, 0, tau_model, integral_model, early_next_slip);
+      if (early_slip != 0) early_next_slip = 0;
+
+      wait_burst_start(start);
+      late_spacing = int'(start - late_start);
+      known &= completed_known;
+
+      if (!known) begin
+        fail($sformatf("LANE_CTRL 0 and 1 against a slip, k = %0d: unknown carrier samples", k));
+        return;
+      end
+      if (pending_slip == 0) begin
+        void_trials++;
+        if (void_trials == 4) begin
+          fail($sformatf("LANE_CTRL 0 and 1 against a slip, k = %0d: four trials in a row decide no slip", k));
+          return;
+        end
+        continue;
+      end
+      void_trials = 0;
+      loop_trials++;
+
+      if (first_spacing != 384 - 4 * pending_slip) begin
+        fail($sformatf("LANE_CTRL 0 and 1 against a slip, k = %0d: the slip pending at the pair shows as bursts %0d cycles apart, expected %0d",
+                       k, first_spacing, 384 - 4 * pending_slip));
+      end
+      if (counted != 0 || events[5]) begin
+        fail($sformatf("LANE_CTRL written 0 and 1, taken %0d and %0d cycles after the last sample of a burst with a slip pending: SLIP_COUNT moved by %0d and LANE_EVENTS bit 5 reads %b by the update after, expected no count and no event",
+                       k, k + 1, counted, events[5]));
+      end
+      late_restart = early_spacing == 384 && late_spacing == 384 - 4 * late_slip;
+      early_restart = early_spacing == 384 - 4 * early_slip && late_spacing == 384 - 4 * early_next_slip;
+      if (!late_restart && !early_restart) begin
+        fail($sformatf("LANE_CTRL written 0 and 1, taken %0d and %0d cycles after the last sample of a burst with a slip pending: the restarted loop's bursts are %0d and %0d cycles apart, expected 384 and %0d, or %0d and %0d",
+                       k, k + 1, early_spacing, late_spacing, 384 - 4 * late_slip, 384 - 4 * early_slip, 384 - 4 * early_next_slip));
+      end
+      if (counted == 0 && !events[5]) pair_slip_outcomes = {pair_slip_outcomes, $sformatf(" %0d:dropped", k)};
+      else pair_slip_outcomes = {pair_slip_outcomes, $sformatf(" %0d:applied", k)};
+      k++;
+    end
+  endtask
+
   task automatic wait_running(input int blocks);
     int target;
     wait (u_lane.running);
@@ -610,6 +817,20 @@ module str_lane_tb;
     loop_disable_against_slip(3, 7);
     $display("%s LANE_CTRL written 0 against an update that applies a slip, by k:%s", errors == errors_before ? "ok  " : "FAIL",
              slip_outcomes);
+    errors_before = errors;
+
+    cfg_access(1'b1, LOOP_GAIN, 32'(KI_SHIFT << 8 | KP_SHIFT), value);
+    cfg_access(1'b1, TAU_INIT, 32'(RESTART_TAU), value);
+    loop_pair_against_update(2, 7);
+    $display("%s LANE_CTRL written 0 then 1 against an update, next block's tau by k:%s", errors == errors_before ? "ok  " : "FAIL",
+             pair_outcomes);
+    errors_before = errors;
+
+    cfg_access(1'b1, LOOP_GAIN, 32'h0000, value);
+    cfg_access(1'b1, TAU_INIT, 32'h0, value);
+    loop_pair_against_slip(2, 7);
+    $display("%s LANE_CTRL written 0 then 1 against an update with a slip pending, by k:%s", errors == errors_before ? "ok  " : "FAIL",
+             pair_slip_outcomes);
 
     if (errors == 0) $display("PASS str_lane_tb phase %0.3f latency %0d", rx_phase, latency);
     else $display("FAIL str_lane_tb phase %0.3f: %0d errors", rx_phase, errors);
