@@ -15,11 +15,11 @@ Both levels pass sign-off in release runs (``signoff run --release``,
 SIGNOFF PASS with 28 checks for the partition and 30 for the block, both
 records compared 18 of 18) on the layouts of the design that mends
 release 1.2's faults in lane alignment and the Gardner loop
-(``runs/alignment_mend.rst``). That design is not yet a release: a
-write of ``LANE_CTRL`` 0 and then 1 taken within one loop update keeps
-tau and the pending slip, which the partition's RTL must still mend and
-its layout take, and no ``make signoff`` from a clean checkout with
-release runs has been run on it. The partition's release run is of commit
+(``runs/alignment_mend.rst``). That design is not yet a release: the
+layouts are of the RTL before its last mend, in which a clear of
+``loop_enable`` met by a set within one loop update acts when the update
+ends, and no ``make signoff`` from a clean checkout with release runs
+has been run on it. The partition's release run is of commit
 fee8bc6 and the block's of commit 85b7250, and the sign-off record runs
 of commits 67b516c (partition) and fee8bc6 (block) gave SIGNOFF PASS
 with 27 and 29 checks. Flat timing, the clock report, scan shift,
@@ -687,11 +687,9 @@ kept in ``signoff/pending`` are these.
      - 12 of the partition's 22,602 compare points rest on random cycles
        in the equivalence to the RTL (What the sign-off checks judge)
      - partition release run of ``runs/alignment_mend.rst``
-   * - ``LANE_CTRL`` 0 then 1 within one loop update
-     - a write pair that the partition takes within one update keeps tau
-       or the pending slip, which is then counted; a fault of the
-       partition's RTL, not yet mended, that the block's bridge does not
-       produce (it spaces lane accesses 9 core cycles apart)
+   * - layouts of the current RTL
+     - the RTL's mend of a ``LANE_CTRL`` 0 then 1 within one loop update
+       is not in the layouts, which must be built again at both levels
      - ``signoff/pending``
    * - core_clk trunk margin
      - the trunk of ``u_lane2`` is 299.7 ps against its 300 ps share in

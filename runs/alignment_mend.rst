@@ -584,7 +584,39 @@ of 22,602 equivalence points on random cycles, the bench's twelve runs in
 30 checks, its record compared 18 of 18 (the record run's figures,
 survivors 8 and 105, DRC on 358 of 1,786 windows with 126,816 markers in
 16 such rules). Each ran with its own output folder beside the other
-runs of this section. The mended design is not yet a release: a
-write of ``LANE_CTRL`` 0 and then 1 taken within one loop update keeps
-tau or the pending slip, which the partition's RTL must still mend, and
-no ``make signoff`` from a clean checkout has been run on it.
+runs of this section. These runs judged the RTL of commit fee8bc6, before the mend below, and
+no ``make signoff`` from a clean checkout has been run.
+
+Clear and set within one loop update
+------------------------------------
+
+A write of ``LANE_CTRL`` 0 and then 1 that the partition takes on
+consecutive cycles within one loop update kept the update's tau or its
+pending slip. ``str_gardner`` cleared the integrator in any cycle with
+``loop_enable`` low, but tau and the pending slip only in a cycle with
+``loop_enable`` low after the update's steps, so a set before they ended
+hid the clear. A clear seen in the update's second or third step is now
+kept until the update ends, and then discards tau (to ``TAU_INIT``), the
+integrator and the pending slip (commit c264f89). The block's bridge
+spaces lane accesses 9 core cycles apart, so only the partition's own
+ports can give such a pair.
+
+The ``str_lane`` unit bench gained two checks of the pair, its first
+write taken k = 2 to 7 cycles after a burst's last sample (commit
+62ccaf2). Before and after the mend::
+
+   FAIL LANE_CTRL written 0 then 1 against an update, next block's tau by k: 2:restarted 3:cleared 4:kept 5:cleared 6:cleared 7:cleared
+   FAIL LANE_CTRL written 0 then 1 against an update with a slip pending, by k: 2:dropped 3:dropped 4:applied 5:applied 6:dropped 7:dropped
+
+   ok   LANE_CTRL written 0 then 1 against an update, next block's tau by k: 2:restarted 3:cleared 4:cleared 5:cleared 6:cleared 7:cleared
+   ok   LANE_CTRL written 0 then 1 against an update with a slip pending, by k: 2:dropped 3:dropped 4:dropped 5:dropped 6:dropped 7:dropped
+
+Before the mend, at k = 4 the next block used tau -196 where
+``TAU_INIT`` was -352, and at k = 4 and 5 ``SLIP_COUNT`` moved by one
+with ``LANE_EVENTS`` bit 5 set. The single-write checks pass as before,
+and ``signoff run --only lock,design,bench,mutants,coverage`` passes at
+both levels on the mended RTL (survivors 21 and 25 in the partition, 8
+and 105 at the top, the top's bench runs in 75 s). Both checks ran on
+one seed (rx phase 5.120 ns), and the bench takes 3 min 20 s, 35 s more
+than before. The layouts of both levels have not been built on this
+RTL.

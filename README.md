@@ -66,21 +66,23 @@ level, the flat timing report and the clock report.
 
 ## Status
 
-The current RTL mends five faults of release 1.2 (`runs/alignment_mend.rst`):
+The current RTL mends six faults of release 1.2 (`runs/alignment_mend.rst`):
 after a core reset no lane is released until a SYSREF edge has been
 seen; a buffer gives up `lane_ready` before its held multiblock start
 can be rewritten and refuses a later release; `EB_DEPTH` is 20, which
 gives 28 settings of `RELEASE_COUNT` that release all eight lanes from
 one multiblock at 108 ns of lane spread (7 before, 16 ns required); a
-Gardner update takes `loop_enable` once and runs whole; and
-`ALIGN_STATUS` keeps a released lane through the release's round trip.
-Each fault has a test that fails on release 1.2's RTL and passes now
-(unit benches `str_elastic_buffer` and `str_lane`, bench runs
-`release_sysref` and `release_window`). The documents describe the
-mended design.
+Gardner update takes `loop_enable` once and runs whole, and a clear
+that the update meets acts when it ends even if the loop is enabled
+again by then; and `ALIGN_STATUS` keeps a released lane through the
+release's round trip. Each fault has a test that fails on release 1.2's
+RTL and passes now (unit benches `str_elastic_buffer` and `str_lane`,
+bench runs `release_sysref` and `release_window`). The documents
+describe the mended design.
 
-The layouts of the mended design pass sign-off at both levels against
-every target of its specification:
+The layouts of the mended design at commit fee8bc6, before the last
+mend (a clear met by a set within one loop update, commit c264f89), pass
+sign-off at both levels against every target of its specification:
 
 - `signoff run signoff/str_lane.toml --record` at commit 67b516c and
   `signoff run signoff/diopside_str.toml --record` at commit fee8bc6
@@ -105,15 +107,12 @@ against 300.
 
 The mended design is not yet a release, for two reasons:
 
-- A write of `LANE_CTRL` 0 and then 1 that the partition takes within
-  one loop update is not mended: taken 4 and 5 core cycles after a
-  burst's last sample, the pair keeps the updated tau and the pending
-  slip, and taken 5 and 6 cycles after, the pending slip, which is later
-  applied and counted. The
-  specification asks that the update run whole and the clear then act.
-  The block's bridge spaces lane accesses 9 core cycles apart, but the
-  partition's ports allow strobes one cycle apart, so the partition's
-  RTL must mend it, and its layout and the top's take the change.
+- The layouts are not of the current RTL. Commit c264f89 mends a write
+  of `LANE_CTRL` 0 and then 1 that the partition takes within one loop
+  update, which kept the updated tau or the pending slip (the `str_lane`
+  unit bench's pair checks fail on the RTL before it and pass now), and
+  both levels must be laid out again on it. Until then a full sign-off
+  run of the current tree fails the partition's equivalence to the RTL.
 - No `make signoff` from a clean checkout, with release runs at both
   levels, has been run on the mended design.
 
@@ -190,10 +189,8 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figures):
 
-- A write of `LANE_CTRL` 0 and then 1 taken within one loop update
-  keeps tau or the pending slip (above): to be mended in the partition's
-  RTL and laid out, then one `make signoff` from a clean checkout with
-  release runs.
+- The layouts of both levels on the RTL of commit c264f89, then one
+  `make signoff` from a clean checkout with release runs (above).
 - Mutant survivors at both levels (the bars are met) and three register
   corner cases that no bench run reaches, checked in the unit bench.
 - The bench's twelve runs take 68 to 77 s, where sign-off advises 40 s.
