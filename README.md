@@ -75,8 +75,8 @@ one multiblock at 108 ns of lane spread (7 before, 16 ns required); a
 Gardner update takes `loop_enable` once and runs whole, and a clear
 that the update meets acts when it ends even if the loop is enabled
 again by then; and `ALIGN_STATUS` keeps a released lane through the
-release's round trip. Each fault has a test that fails on release 1.2's
-RTL and passes now (unit benches `str_elastic_buffer` and `str_lane`,
+release's round trip. Each fault has a test that fails on the RTL before
+its mend and passes now (unit benches `str_elastic_buffer` and `str_lane`,
 bench runs `release_sysref` and `release_window`). The documents
 describe the mended design.
 
@@ -90,8 +90,8 @@ sign-off at both levels against every target of its specification:
   `runs/signoff.csv` and the table above.
 - `--release` runs at commit fee8bc6 (partition) and 85b7250 (top), which
   differ from the record commits only in documents, sign-off records,
-  and the bench's comments and the wording of one of its notes, gave SIGNOFF PASS with 28 and 30 checks, each
-  record compared 18 of 18.
+  and the bench's comments and the wording of one of its notes, gave
+  SIGNOFF PASS with 28 and 30 checks, each record compared 18 of 18.
 - On the same databases `make flat-timing` and `make clock-report` on
   both sign-off extractions, the scan shift simulation of both final
   netlists (eight chains of 918 flops in the partition and of 7,476 to
