@@ -1,8 +1,10 @@
 Alignment and loop mend: both levels rebuilt from the mended RTL
 ================================================================
 
-Four faults of release 1.2 were mended in the RTL (commit 609590d) and
-a fifth, found by the new release window run, in commit d0af79d:
+Four faults of release 1.2 were mended in the RTL (commit 609590d), a
+fifth, found by the new release window run, in commit d0af79d, and a
+clear met by a set within one loop update in commit c264f89 (last
+section):
 
 - ``str_align`` took release points from a count that a core reset had
   restarted, before SYSREF had phased it. A release point now needs
