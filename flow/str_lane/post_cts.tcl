@@ -14,6 +14,10 @@ foreach split $::str_rx_split {
   while { [llength $nets] } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # the tree's dummy loads leave their outputs unconnected
+    if { $net == "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -33,6 +37,10 @@ foreach split $::str_rx_split {
   while { [llength $nets] } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # the tree's dummy loads leave their outputs unconnected
+    if { $net == "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
