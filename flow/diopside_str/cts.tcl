@@ -78,18 +78,28 @@ foreach iterm [$::str_trunk_root getITerms] {
   dict lappend groups $nearest $iterm
 }
 
-# spare flops join the nearest group of real registers. Under lane 7, which
-# has none, a group of two spares of its own put a buffer on the root's
-# wire 115 um beyond the last one and made every trunk pin 28 ps later.
+# spare flops join the nearest group of real registers for the builder.
+# Under lane 7, which has none, a group of two spares of its own put a
+# buffer on the root's wire 115 um beyond the last one and made every trunk
+# pin 28 ps later. On the lane 6 group's tree their leaf wire ran about
+# 115 um and reached 66.6 ps of slew at TT (limit 60), so post_cts.tcl
+# gives such spares a buffer of their own after the tree
+# (::str_spare_moves: partition index to the spares' instance names).
 set occupied [lsort -integer [dict keys $groups]]
 set extents [dict create]
 foreach index $occupied {
   dict set extents $index [dict get $groups $index]
 }
+set ::str_spare_moves [dict create]
 foreach iterm $spares {
   lassign [[$iterm getInst] getLocation] x y
   set distances [lmap index $occupied { expr { abs($x - [lindex $centres $index]) } }]
   dict lappend groups [lindex $occupied [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]] $iterm
+  set distances [lmap centre $centres { expr { abs($x - $centre) } }]
+  set own [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  if { $own ni $occupied } {
+    dict lappend ::str_spare_moves $own [[$iterm getInst] getName]
+  }
 }
 set ::str_band_groups {}
 foreach index [lsort -integer [dict keys $groups]] {

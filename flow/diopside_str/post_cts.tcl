@@ -279,6 +279,37 @@ foreach group $::str_band_groups {
     {*}[$node getLocation]] - tap
   [[$block findInst $name] findITerm A] connect $tap
 }
+
+# spare flops under a partition with no top registers leave the tree of
+# the group they joined for the builder (cts.tcl) for a buffer of their own
+# beside them, fed from that group's tap and set to the partition's
+# registers by a delay line below like the groups
+set ::str_spare_groups {}
+dict for {index names} $::str_spare_moves {
+  set lane [lindex [str_lanes] $index]
+  set iterms [lmap name $names { [$block findInst $name] findITerm CLK }]
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set nearest {}
+  foreach group $::str_band_groups {
+    set distance [expr { abs([lindex [[$block findInst [lindex $group 1]] getLocation] 0] - [tcl::mathfunc::min {*}$xs]) }]
+    if { $nearest eq "" || $distance < [lindex $nearest 1] } {
+      set nearest [list [lindex $group 1] $distance]
+    }
+  }
+  set feed [[[$block findInst [lindex $nearest 0]] findITerm A] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  lassign [str_clock_buffer BUFx4f_ASAP7_75t_L clkbuf_band_$index $feed \
+    [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]] - net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend ::str_spare_groups [list $lane clkbuf_band_$index [llength $iterms]]
+  utl::info FLW 955 "[llength $iterms] spare flops under [$lane getName] on clkbuf_band_$index, fed from [$feed getName]."
+}
 set removed 0
 for { set again 1 } { $again } {} {
   set again 0
@@ -383,7 +414,7 @@ proc str_balance { head prefix location offset_script } {
   return [list $count $offset]
 }
 
-foreach group $::str_band_groups {
+foreach group [concat $::str_band_groups $::str_spare_groups] {
   lassign $group lane name
   set buffer [$block findInst $name]
   set ::str_pins [str_clock_sinks [[$buffer findITerm Y] getNet]]
