@@ -452,8 +452,14 @@ def redate(stage, files):
     named = {token for value in level.config.values() for token in value.split()
              if token.startswith("/") and not token.startswith(own) and os.path.isfile(token)}
     files = set(files) | named
-    if stage.after:
+    if stage.after in ORDER:
         files |= set(Stage(level, stage.after, None, None).outputs())
+    elif stage.after:
+        # a stage of the project's own (eco) names its results in its stamp;
+        # the partition's views, after its ECO, stayed older than the ECO's
+        # re-dated results and make handoff refused them
+        made = read_stamp(level.stamp(stage.after))["made"]
+        files |= {path for path in (os.path.join(level.work, name) for name in made) if os.path.isfile(path)}
     newest = max((os.path.getmtime(path) for path in files), default=0)
     if min(os.path.getmtime(path) for path in outputs) > newest:
         return False
