@@ -107,7 +107,10 @@ stage reads, the contents of the files that they name (RTL, constraints,
 our scripts, the platform's files and, for the top, the partition's views
 and GDS), the tool versions and the thread count, together with hashes of
 the results that the next stage reads. A stage whose key and results
-match its stamp is re-dated for the flow's make and skipped. Otherwise
+match its stamp is re-dated for the flow's make and skipped; it is
+re-dated when one of its results is older than a file it reads or than
+the previous stage's results, which for a stage of the project's own,
+such as the partition's ECO before its views, are those its stamp lists. Otherwise
 its results and those of every later stage are removed and the stage
 runs. A new checkout beside a kept ``build/`` therefore rebuilds nothing,
 and an edit restarts the flow at the first stage that reads it (a change

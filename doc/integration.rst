@@ -11,32 +11,25 @@ supply pins are M7 straps over the whole block. The chip drives
 ``scan_clk`` in test. ctl_clk, on which the AXI4-Lite slave runs, is
 divided from core_clk inside the block.
 
-Both levels pass sign-off in release runs (``signoff run --release``,
-SIGNOFF PASS with 28 checks for the partition and 30 for the block, both
-records compared 18 of 18) on the layouts of the design that mends
-release 1.2's faults in lane alignment and the Gardner loop
-(``runs/alignment_mend.rst``). That design is not yet a release: the
-layouts are of the RTL before its last mend, in which a clear of
-``loop_enable`` met by a set within one loop update acts when the update
-ends, and no ``make signoff`` from a clean checkout with release runs
-has been run on it. The partition's release run is of commit
-fee8bc6 and the block's of commit 85b7250, and the sign-off record runs
-of commits 67b516c (partition) and fee8bc6 (block) gave SIGNOFF PASS
-with 27 and 29 checks. Flat timing, the clock report, scan shift,
-four-state reset, the targets, the spare reports and the hand-off checks
-passed on the same databases, so no figure of either level is missed.
-These runs were made one by one on a kept build folder, not as one
-``make signoff``. The sign-off, flat timing and clock figures below come
-from the record runs and ``make flat-timing`` and ``make clock-report``
-on them, and the places of pins and macros are those of the block's
-routed database. Against release 1.2 the mend moves the outlines
+Both levels of the current RTL pass sign-off. Both were built from an
+empty build folder, the partition at commit aef05a7 and the block at
+commit 5ae6d8a on that partition's views, and ``signoff run`` gave
+SIGNOFF PASS with 28 checks for the partition (its record compared 18 of
+18 with the partition's record of commit 67b516c) and 29 for the block
+in the run of commit 5ae6d8a with ``--record``, which renewed the
+block's record (``runs/current_rtl_build.rst``). Flat timing, the clock
+report, scan shift, four-state reset, the targets, the spare reports and
+the hand-off checks passed on the same databases, so no figure of either
+level is missed. These runs were made one by one on that build, not as
+one ``make signoff``, and no run with ``--release`` has been made on it.
+The sign-off, flat timing and clock figures below come from those runs
+and ``make flat-timing`` and ``make clock-report`` on their extraction,
+and the places of pins and macros are those of the block's routed
+database. Against release 1.2 the mend moves the outlines
 (partition 108.00 um square, block 937.44 x 187.92 um), the scan chain
 counts and the release latencies (Diopside-STR interface, section "Lane
 alignment and release").
 
-The partition's stage keys are those of release 1.0 (commit ac8e4f3,
-``runs/clean_build_signoff.rst``), and the block's floorplan differs
-from release 1.0 only in the height at which the 64x64 RAMs stand.
 Each figure names its run. Figures that rest on the SRAMs' typical-only
 model are marked as estimates.
 
@@ -53,10 +46,10 @@ Outline and layers
    * - Block outline
      - 937.44 x 187.92 um, 176,164 um2, aspect 4.99. The goals are at
        most 178,000 um2 and an aspect of 4.75 to 5.25
-     - block sign-off of the mended design, ``runs/alignment_mend.rst``
+     - block sign-off of the current layout, ``runs/current_rtl_build.rst``
    * - Partition outline
      - 108.00 um square, 11,664 um2
-     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
+     - partition sign-off of the current layout, ``runs/current_rtl_build.rst``
    * - Partition places
      - lower left corner of ``u_laneN`` at x = 10.8 + 116.64 N um,
        y = 77.76 um, all in orientation R0
@@ -180,7 +173,7 @@ top's grid. The block therefore takes the whole 2.5%, and any drop in
 the chip's grid down to the M7 pins comes on top of it. The block's
 analysis takes each SRAM at the power of its typical view plus 1.5 mW
 for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
-15.33 mW through a single point at the partition's middle.
+15.42 mW through a single point at the partition's middle.
 
 .. list-table::
    :header-rows: 1
@@ -191,23 +184,23 @@ for a 128x64 and 1.0 mW for a 64x64, and it draws each partition's
      - Run
    * - ``str_lane``
      - 1.5%
-     - 0.250%, 0.269% (1.75 mV, 1.88 mV)
-     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
+     - 0.281%, 0.287% (1.96 mV, 2.01 mV)
+     - partition sign-off of the current layout, ``runs/current_rtl_build.rst``
    * - ``diopside_str``
      - 1.0%
-     - 0.617%, 0.615% (4.32 mV at the supply point of ``u_lane7``,
+     - 0.620%, 0.615% (4.34 mV at the supply point of ``u_lane7``,
        4.31 mV at ``u_dly5``)
-     - block sign-off of the mended design, ``runs/alignment_mend.rst``
+     - block sign-off of the current layout, ``runs/current_rtl_build.rst``
 
-Added together, the worst drops of the two levels come to 0.87% on VDD
-and 0.88% on VSS, against the block's 2.5%.
+Added together, the worst drops of the two levels come to 0.90% on VDD
+and 0.90% on VSS, against the block's 2.5%.
 
 .. figure:: images/diopside_str_ir.png
    :alt: static IR drop of the top, VDD above VSS
 
-   Static IR drop of the top in the record run of commit fee8bc6
-   (``runs/alignment_mend.rst``), VDD above VSS, from no drop (blue)
-   to the worst 4.32 mV (red), each pin drawn over 5 x 5 pixels (``make
+   Static IR drop of the top in the record run of commit 5ae6d8a
+   (``runs/current_rtl_build.rst``), VDD above VSS, from no drop (blue)
+   to the worst 4.34 mV (red), each pin drawn over 5 x 5 pixels (``make
    excerpts``, ``scripts/ir_map.py``). The red and orange points are the
    single pins that sign-off's drop analysis gives each partition and
    RAM, at the middle of its outline.
@@ -235,7 +228,10 @@ Clocks
 The chip's clock tree ends at the ``core_clk`` pin. Inside the block a
 trunk runs from the pin to the eight partitions' clock pins, each
 partition has its own tree, and the top's registers and the SRAMs are
-delayed to meet the partitions' registers. ctl_clk is generated on the
+delayed to meet the partitions' registers. The top's registers stand in
+groups under the partitions, each on a buffer of its own, and the two
+spare flip-flops under ``u_lane7``, where the top has no registers, have
+a buffer beside them. ctl_clk is generated on the
 block and needs nothing from the chip. The figures below count from the
 block pin, with the driving cell that the constraints place ahead of it
 taken off, and skew is the spread of mean arrivals.
@@ -248,54 +244,54 @@ taken off, and skew is the spread of mean arrivals.
      - FF
      - Limit
    * - core_clk insertion, pin to the latest register
-     - 551.5 ps
-     - 361.1 ps
+     - 540.5 ps
+     - 350.3 ps
      - 595 ps
    * - core_clk skew over all registers and SRAM clock pins
-     - 82.7 ps
-     - 47.1 ps
+     - 75.7 ps
+     - 40.4 ps
      - 100 ps
    * - core_clk to the partition pins (trunk)
-     - 292.7 to 299.7 ps
-     - 195.2 to 201.4 ps
+     - 288.6 to 292.6 ps
+     - 191.7 to 194.4 ps
      - 300 ps
    * - core_clk inside a partition
-     - 251.5 to 251.9 ps
-     - 159.5 to 159.7 ps
+     - 247.8 to 248.0 ps
+     - 155.8 to 155.9 ps
      - 265 ps
    * - core_clk to the top's registers
-     - 532.1 ps
-     - 339.3 ps
+     - 524.3 ps
+     - 326.2 ps
      -
    * - core_clk to the SRAM clock pins (estimate)
-     - 525.3 ps
-     - 343.0 ps
+     - 526.8 ps
+     - 349.2 ps
      -
    * - ctl_clk insertion
-     - 531.5 ps
-     - 307.1 ps
+     - 527.9 ps
+     - 305.6 ps
      - 714 ps
    * - rxN_clk insertion from the block pin
-     - 270.4 to 272.5 ps
-     - 159.0 to 159.7 ps
+     - 269.0 to 270.7 ps
+     - 158.4 to 159.0 ps
      -
    * - rxN_clk insertion inside the partition
-     - 256.6 to 257.3 ps
-     - 153.4 to 153.6 ps
+     - 255.2 to 255.7 ps
+     - 152.7 to 152.9 ps
      - 350 ps
    * - rxN_clk skew
-     - 13.5 ps
-     - 12.3 ps
+     - 15.2 ps
+     - 13.3 ps
      - 80 ps
 
 All rows come from ``make clock-report`` on both levels, on the
-extraction of their record runs (``runs/alignment_mend.rst``), and
+extraction of their sign-off runs (``runs/current_rtl_build.rst``), and
 ``doc/reports/clock_report.txt`` holds the report. Every node of the
 trunk stands at the point that the tree script asks for (``make
 trunk-report`` on the signed-off database), and the partitions' clock
-pins spread 7.0 ps at SS. The trunk of ``u_lane2`` is 0.3 ps inside its
-share; the trunk report, which times the partitions by their Liberty
-views rather than flat, reads it at 300.1 ps. The timing ECO keeps the
+pins spread 4.0 ps at SS. The latest trunk, to ``u_lane0``, is 292.6 ps
+against its 300 ps share; the trunk report, which times the partitions
+by their Liberty views rather than flat, reads 289.0 to 293.5 ps. The timing ECO keeps the
 trunk's wires as routed (``doc/flow.rst``, Metal-only changes). The block's Liberty views
 give core_clk's clock tree paths without the 5% derate that these
 figures carry, taken from the timer's clock latency with the partition's
@@ -400,7 +396,11 @@ top's own flip-flops to ``scan_out[i]``.
      - In each partition
      - In the top
      - Total
-   * - 0, 1, 3, 4, 6
+   * - 0
+     - 917
+     - 132
+     - 7,468
+   * - 1, 3, 4, 6
      - 918
      - 132
      - 7,476
@@ -410,13 +410,14 @@ top's own flip-flops to ``scan_out[i]``.
      - 7,477
 
 The counts include the spare flip-flops, which are links of their
-region's chains. No chain of the partition inverts its data end to end,
-as the shift simulation measures it, and the block's chains 2, 5 and 7
-invert it once. A load of the longest chain takes 7,477 cycles, 37.4 us
+region's chains. Chain 0 of the partition inverts its data once end to
+end and the other chains do not, as the shift simulation measures it;
+the block's chain 0 passes eight partitions and so does not invert, and
+its chains 2, 5 and 7 invert once. A load of the longest chain takes 7,477 cycles, 37.4 us
 at 200 MHz. The counts were confirmed by the scan shift simulation of
-both levels' signed-off netlists (``make check-scan``: eight chains of
-918 flops in the partition in 1,900 shift cycles, and 59,811 flops in
-15,018 shift cycles in the block, ``runs/alignment_mend.rst``).
+both levels' signed-off netlists (``make check-scan``: chains of 917
+and 918 flops in the partition in 1,900 shift cycles, and 59,803 flops
+in 15,018 shift cycles in the block, ``runs/current_rtl_build.rst``).
 The reset synchronizers are on no chain.
 
 SRAM views
@@ -466,24 +467,24 @@ run.
      - Power
      - Run
    * - one partition's logic
-     - 15.33 mW
-     - partition sign-off of the mended design, ``runs/alignment_mend.rst``
+     - 15.42 mW
+     - partition sign-off of the current layout, ``runs/current_rtl_build.rst``
    * - eight partitions
-     - 122.6 mW
+     - 123.4 mW
      - eight times the above, as the block's sign-off counts them
    * - the top's own cells
      - 4.9 mW
-     - block sign-off of the mended design, ``runs/alignment_mend.rst``
+     - block sign-off of the current layout, ``runs/current_rtl_build.rst``
    * - 32 SRAMs as their typical view gives them (estimate)
      - 176.4 mW
-     - block sign-off of the mended design
+     - block sign-off of the current layout
    * - 32 SRAMs at the requirements' 1.5 and 1.0 mW
      - 44.0 mW
-     - block sign-off of the mended design
+     - block sign-off of the current layout
    * - block figure of the sign-off (estimate)
-     - 348.0 mW
-     - block sign-off of the mended design, ``runs/alignment_mend.rst``
-       (346.4 mW in release 1.2)
+     - 348.7 mW
+     - block sign-off of the current layout, ``runs/current_rtl_build.rst``
+       (348.0 mW on the layout of commit fee8bc6, 346.4 mW in release 1.2)
 
 The block's sign-off figure is the sum of the rows above it. It counts
 each partition with the power of the partition's own sign-off run, and
@@ -657,8 +658,8 @@ design review, F2 and F3). Both are exercised by the testbench, F2 in
   coefficients answer SLVERR. Software loads such a lane once its PHY is
   up and keeps it out of ``LANE_ENABLE`` until then.
 
-Both levels of the mended design's layouts pass sign-off. The items
-kept in ``signoff/pending`` are these.
+Both levels of the current layouts pass sign-off. The items kept in
+``signoff/pending`` are these.
 
 .. list-table::
    :header-rows: 1
@@ -668,33 +669,29 @@ kept in ``signoff/pending`` are these.
      - Figure
      - Run
    * - bench time
-     - the twelve runs took 77 s (partition release run) and 72 s (block
-       record run) on a machine that also ran layout or sign-off jobs
-       (50 s and 60 s for release 1.2's ten runs), against the 40 s that
-       sign-off advises
-     - the mended design's runs, ``runs/alignment_mend.rst``
+     - the twelve runs took 60.8 s (partition sign-off run) and 62.2 s
+       (block record run) on a machine that also ran layout or sign-off
+       jobs (50 s and 60 s for release 1.2's ten runs), against the 40 s
+       that sign-off advises
+     - ``runs/current_rtl_build.rst``
    * - surviving mutants
      - both levels meet their bars (block 29 of 30 and 19 of 20 control
        mutants caught, partition 28 of 30 and 20 of 20). Each survivor
        is named in ``signoff/pending``
-     - the mended design's runs, ``runs/alignment_mend.rst``
+     - ``runs/current_rtl_build.rst``
    * - features no run reaches
      - ``CRC_ERRORS`` saturation, ``SLIP_COUNT`` wrap and a
        write-one-to-clear on the cycle of a new event, checked only in
        the unit bench of the lane registers
      -
    * - CRC registers on random cycles
-     - 12 of the partition's 22,602 compare points rest on random cycles
+     - 21 of the partition's 22,607 compare points rest on random cycles
        in the equivalence to the RTL (What the sign-off checks judge)
-     - partition release run of ``runs/alignment_mend.rst``
-   * - layouts of the current RTL
-     - the RTL's mend of a ``LANE_CTRL`` 0 then 1 within one loop update
-       is not in the layouts, which must be built again at both levels
+     - partition sign-off run of ``runs/current_rtl_build.rst``
+   * - release runs
+     - no ``make signoff`` from a clean checkout, and no run with
+       ``--release``, has been made on the current layouts
      - ``signoff/pending``
-   * - core_clk trunk margin
-     - the trunk of ``u_lane2`` is 299.7 ps against its 300 ps share in
-       the clock report; the trunk report reads 300.1 ps
-     - ``runs/alignment_mend.rst``
    * - short path repaired by a metal-only change
      - no patch that makes a short path and lengthens it with a group's
        buffer or delay cell has been run (design review, E5)
@@ -721,13 +718,13 @@ What the sign-off checks judge
 ------------------------------
 
 Three of sign-off's checks judge less than their names say, and the
-figures are those of the mended design's release runs
-(``runs/alignment_mend.rst``).
+figures are those of the sign-off runs of the current layouts
+(``runs/current_rtl_build.rst``).
 
 * Equivalence to the RTL (``rtl``) is not a full proof for the partition.
-  22,590 of its 22,602 compare points are proved. The other 12 are the
-  next states of CRC registers, ``u_rx.crc_running`` bits 0, 2, 3, 6
-  and 11 and ``u_rx.crc_previous`` bits 0, 2 to 6 and 11, and they rest
+  22,586 of its 22,607 compare points are proved. The other 21 are the
+  next states of CRC registers, ``u_rx.crc_running`` bits 0 to 6, 9
+  and 11 and ``u_rx.crc_previous`` bits 0 to 11, and they rest
   on 64 random runs of 20,000 cycles with no difference. The
   registers keep their names in the netlist, so the cause is not lost or
   merged registers: each bit is an XOR of up to 76 inputs
@@ -750,21 +747,20 @@ figures are those of the mended design's release runs
   partition to its pins, whose inside the partition's own LVS checks.
 * DRC runs the flow's KLayout deck on windows that sign-off samples, 36 of
   the partition's 121 and 358 of the block's 1,786, and does not judge
-  the rules that the kit's stock blocks also break: in the mended design's
-  release runs 14,777 markers lay in 13 such rules on the partition's
-  windows and 126,816 in 16 on the block's. Every other rule found no marker in the
+  the rules that the kit's stock blocks also break: in those runs 14,990
+  markers lay in 12 such rules on the partition's windows and 129,432 in
+  17 on the block's. Every other rule found no marker in the
   windows sampled; the windows not sampled were not checked, and the SRAM
   cells, empty here, were not checked at all.
 
 What was run
 ------------
 
-The mended design's rows come from runs made one by one on a kept build
-folder whose stages were current (``runs/alignment_mend.rst``), not from
-one ``make signoff``: the sign-off record runs of commits 67b516c
-(partition) and fee8bc6 (block), the release runs of commits fee8bc6
-(partition) and 85b7250 (block), and the project's own checks on the
-same databases.
+The current layouts' rows come from runs made one by one on a build of
+both levels from an empty build folder (``runs/current_rtl_build.rst``),
+not from one ``make signoff``: the partition's sign-off run and the
+block's record run of commit 5ae6d8a, and the project's own checks on
+the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -773,26 +769,23 @@ same databases.
      - Partition
      - Block
    * - complete ``signoff run``
-     - ``--record`` run of commit 67b516c, SIGNOFF PASS (27 checks);
-       ``--release`` run of commit fee8bc6, SIGNOFF PASS (28 checks,
+     - run of commit aef05a7's partition, SIGNOFF PASS (28 checks,
        record compared 18 of 18)
-     - ``--record`` run of commit fee8bc6, SIGNOFF PASS (29 checks);
-       ``--release`` run of commit 85b7250, SIGNOFF PASS (30 checks,
-       record compared 18 of 18)
+     - ``--record`` run of commit 5ae6d8a, SIGNOFF PASS (29 checks)
    * - DRC, LVS, routing, equivalence, gate simulation, power, clocks
      - pass in those runs; DRC on the deck's 36 sampled windows of 121
      - pass in those runs, with the SRAM cells empty; DRC on the deck's
        358 sampled windows of 1,786
    * - flat timing and clock report
      - ``make -k flat-timing clock-report`` on both levels together at
-       SS and FF, on the record runs' extraction. Hold inside the
+       SS and FF, on the sign-off runs' extraction. Hold inside the
        partition and every Gray bus pass
      - the same run. Flat timing passes in both modes at both corners,
        and the clock report passes
    * - scan shift through every chain
-     - ``make check-scan`` on the ECO's netlist, passes (7,344 flops,
+     - ``make check-scan`` on the ECO's netlist, passes (7,343 flops,
        1,900 shift cycles)
-     - the same run on the signed-off netlist, passes (59,811 flops,
+     - the same run on the signed-off netlist, passes (59,803 flops,
        15,018 shift cycles)
    * - four-state reset simulation
      - ``make check-xprop`` on RTL and the ECO's netlist, passes (12

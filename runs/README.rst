@@ -52,3 +52,4 @@ The records:
 - ``metal_change_trial.rst``: the scripted metal-only change, its patch reader on bad patches, and the trial pair of spare inverters at each level of release 1.2 with its sign-off
 - ``spare_release.rst``: release 1.2 with spares: the first build's trunk miss and its cause (the ECO rerouting the trunk), the declaring make signoff, and the figures against release 1.1
 - ``alignment_mend.rst``: the alignment and loop mend, its tests and the rebuild of both levels
+- ``current_rtl_build.rst``: both levels on the current RTL from an empty build folder, the lane 7 spare flops' clock buffer, the top's setup paths and its renewed record

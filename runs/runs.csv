@@ -72,3 +72,7 @@ gate_lane_eco,str_lane,67b516c,eco,44.7,0.0,7.7,,0,45840,6700,59.8,40,alignment_
 views_top_route,diopside_str,e25ff84,5_2_route,,,,0,0,,,,57,alignment_mend.rst
 views_top_signoff,diopside_str,fee8bc6,6_final,84.5,0.0,8.7,,0,9544,1094,1.6,61,alignment_mend.rst
 views_flat,flat,fee8bc6,6_final,69.9,,8.2,,,,,,17,alignment_mend.rst
+rtl_lane_eco,str_lane,aef05a7,eco,50.4,0.0,8.0,,0,46095,6727,60.1,74,current_rtl_build.rst
+rtl_top_route,diopside_str,5ae6d8a,5_2_route,13.3,,,0,0,,,,29,current_rtl_build.rst
+rtl_top_signoff,diopside_str,5ae6d8a,6_final,29.3,0.0,0.5,,0,9540,1095,1.6,44,current_rtl_build.rst
+rtl_flat,flat,5ae6d8a,6_final,10.0,,8.2,,,,,,16,current_rtl_build.rst

@@ -1,20 +1,20 @@
 name,figure,value
 diopside_str,bench_carrier_msps,250
 diopside_str,bench_cycles,1416
-diopside_str,cell_area_um2,1093.88
+diopside_str,cell_area_um2,1094.72
 diopside_str,core_area_um2,171321
 diopside_str,die_area_um2,176164
 diopside_str,die_aspect,4.98851
 diopside_str,excepted_endpoints,28
 diopside_str,exceptions,13
-diopside_str,hold_slack_ns,0.008708
+diopside_str,hold_slack_ns,0.000477
 diopside_str,max_delays_ns,2.5
 diopside_str,period_ns,1
-diopside_str,power_mw,347.973
-diopside_str,setup_slack_ns,0.084525
+diopside_str,power_mw,348.72
+diopside_str,setup_slack_ns,0.029275
 diopside_str,synth_cells,2368
 diopside_str,timed_endpoints,12342
-diopside_str,wire_length_um,363124
+diopside_str,wire_length_um,357976
 str_lane,bench_carrier_msps,250
 str_lane,bench_cycles,1416
 str_lane,cell_area_um2,6699.63
